@@ -1,0 +1,181 @@
+// APB registers and their crossings. STATUS, ERRORS and the two counters are
+// kept in the core domain, the counters in Gray code, and pass to apb_pclk
+// through synchronizers. CTRL lives in the APB domain and is synchronized into
+// the core domain. Read data and the error response are registered in the
+// setup phase, so both leave flops during the access phase.
+module lfs_apb #(
+  parameter int NUM_LANES = 6
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        load_begin,
+  input  logic        load_done,
+  input  logic        result_pushed,
+  input  logic        result_sent,
+  input  logic        rs_first_error,
+  input  logic        mi_first_error,
+  output logic        hold,
+
+  input  logic        apb_pclk,
+  input  logic        apb_rst_n,
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [11:0] apb_paddr,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pslverr
+);
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_ERRORS = 12'h00C;
+  localparam logic [11:0] ADDR_SB_LOADED = 12'h010;
+  localparam logic [11:0] ADDR_SB_DONE = 12'h014;
+  localparam logic [31:0] ID_VALUE = {24'h4C4653, 8'(NUM_LANES)};
+
+  logic [1:0]  in_flight;
+  logic        busy;
+  logic        held;
+  logic        rs_first_flag;
+  logic        mi_first_flag;
+  logic [15:0] loaded_count;
+  logic [15:0] done_count;
+  logic [15:0] loaded_gray;
+  logic [15:0] done_gray;
+  logic [15:0] loaded_next;
+  logic [15:0] done_next;
+  logic [1:0]  ctrl_core;
+  logic        clear_errors;
+
+  logic [1:0]  ctrl;
+  logic [35:0] core_state;
+  logic        apb_busy;
+  logic        apb_held;
+  logic        apb_rs_first;
+  logic        apb_mi_first;
+  logic [15:0] apb_loaded_gray;
+  logic [15:0] apb_done_gray;
+  logic [15:0] apb_loaded;
+  logic [15:0] apb_done;
+  logic        access_next;
+  logic        mapped;
+  logic        writable;
+  logic [31:0] read_value;
+
+  // core side
+  lfs_sync #(
+    .WIDTH (2)
+  ) u_ctrl_sync (
+    .clk      (clk),
+    .async_in (ctrl),
+    .sync_out (ctrl_core)
+  );
+
+  assign hold = ctrl_core[0];
+  assign clear_errors = ctrl_core[1];
+
+  // next counter values
+  // They are kept in registers because the two pulses come at least two cycles
+  // apart (a load is 480 beats, a result two beats), so each is ready in time.
+  always_ff @(posedge clk) begin
+    loaded_next <= loaded_count + 16'd1;
+    done_next <= done_count + 16'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_flight <= '0;
+      busy <= 1'b0;
+      held <= 1'b0;
+      rs_first_flag <= 1'b0;
+      mi_first_flag <= 1'b0;
+      loaded_count <= '0;
+      done_count <= '0;
+      loaded_gray <= '0;
+      done_gray <= '0;
+    end else begin
+      in_flight <= in_flight + {1'b0, load_begin} - {1'b0, result_pushed};
+      busy <= (in_flight != 2'd0);
+      held <= hold && (in_flight == 2'd0);
+
+      if (clear_errors) begin
+        rs_first_flag <= 1'b0;
+        mi_first_flag <= 1'b0;
+      end else begin
+        rs_first_flag <= rs_first_flag | rs_first_error;
+        mi_first_flag <= mi_first_flag | mi_first_error;
+      end
+
+      // Gray copies change one bit at a time, so the APB side never sees a mixed value.
+      if (load_done) begin
+        loaded_count <= loaded_next;
+        loaded_gray <= loaded_next ^ (loaded_next >> 1);
+      end
+      if (result_sent) begin
+        done_count <= done_next;
+        done_gray <= done_next ^ (done_next >> 1);
+      end
+    end
+  end
+
+  // crossing to the APB domain
+  lfs_sync #(
+    .WIDTH (36)
+  ) u_state_sync (
+    .clk      (apb_pclk),
+    .async_in ({busy, held, rs_first_flag, mi_first_flag, loaded_gray, done_gray}),
+    .sync_out (core_state)
+  );
+
+  assign {apb_busy, apb_held, apb_rs_first, apb_mi_first, apb_loaded_gray, apb_done_gray} = core_state;
+
+  // Gray to binary
+  always_comb begin
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      apb_loaded[bit_index] = ^(apb_loaded_gray >> bit_index);
+      apb_done[bit_index] = ^(apb_done_gray >> bit_index);
+    end
+  end
+
+  // register decode
+  always_comb begin
+    mapped = 1'b1;
+    writable = 1'b0;
+    read_value = '0;
+    case (apb_paddr)
+      ADDR_ID: read_value = ID_VALUE;
+      ADDR_CTRL: begin
+        read_value = {30'd0, ctrl};
+        writable = 1'b1;
+      end
+      ADDR_STATUS: read_value = {30'd0, apb_held, apb_busy};
+      ADDR_ERRORS: read_value = {30'd0, apb_mi_first, apb_rs_first};
+      ADDR_SB_LOADED: read_value = {16'd0, apb_loaded};
+      ADDR_SB_DONE: read_value = {16'd0, apb_done};
+      default: mapped = 1'b0;
+    endcase
+  end
+
+  // CTRL
+  always_ff @(posedge apb_pclk) begin
+    if (!apb_rst_n) begin
+      ctrl <= '0;
+    end else if (apb_psel && apb_penable && apb_pwrite && (apb_paddr == ADDR_CTRL)) begin
+      ctrl <= apb_pwdata[1:0];
+    end
+  end
+
+  // response registers
+  // They load on every edge before an access phase, also while the access phase
+  // waits on the reset, so an access held over a reset returns the values after it.
+  assign access_next = apb_psel && (!apb_penable || !apb_rst_n);
+
+  always_ff @(posedge apb_pclk) begin
+    apb_prdata <= (access_next && !apb_pwrite && mapped) ? read_value : '0;
+    apb_pslverr <= access_next && (!mapped || (apb_pwrite && !writable));
+  end
+
+endmodule
