@@ -1,0 +1,1477 @@
+// Self-checking top-level testbench of lfs_top
+`timescale 1ns/1ps
+
+module lfs_tb;
+
+  localparam int NUM_LANES = 6;
+  localparam int SCAN_CHAINS = 2 * NUM_LANES + 2;
+  localparam int RS_BEATS = 480;
+  localparam int MI_BEATS = 78;
+  localparam int MAX_CASE = 16;
+  localparam int MAX_PLAN = 24;
+  localparam int MAX_EVENTS = 64;
+  localparam int MAX_HISTORY = 256;
+  localparam int NO_LIMIT = 32'h7fff_ffff;
+  localparam int SB_CYCLES_LIMIT = 3000;
+  localparam int SB_INTERVAL_LIMIT = 4080;
+  localparam real APB_PERIOD = 10.0;
+  localparam real SAMPLE_MARGIN = 0.05;
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_ERRORS = 12'h00C;
+  localparam logic [11:0] ADDR_SB_LOADED = 12'h010;
+  localparam logic [11:0] ADDR_SB_DONE = 12'h014;
+  localparam logic [31:0] ID_VALUE = {24'h4C4653, 8'(NUM_LANES)};
+
+  localparam logic [31:0] CTRL_HOLD = 32'h1;
+  localparam logic [31:0] CTRL_CLEAR_ERRORS = 32'h2;
+  localparam logic [31:0] STATUS_BUSY = 32'h1;
+  localparam logic [31:0] STATUS_HELD = 32'h2;
+  localparam int ERROR_RS_FIRST = 0;
+  localparam int ERROR_MI_FIRST = 1;
+
+  // Design ports
+  logic clk;
+  logic rst_n;
+  logic rs_valid;
+  wire rs_ready;
+  logic rs_first;
+  logic [319:0] rs_data;
+  logic mi_valid;
+  wire mi_ready;
+  logic mi_first;
+  logic [63:0] mi_data;
+  wire res_valid;
+  logic res_ready;
+  wire res_first;
+  wire [63:0] res_data;
+  logic apb_pclk;
+  logic apb_presetn;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  logic scan_en;
+  logic test_mode;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  wire [SCAN_CHAINS-1:0] scan_out;
+
+  lfs_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .rs_valid(rs_valid),
+    .rs_ready(rs_ready),
+    .rs_first(rs_first),
+    .rs_data(rs_data),
+    .mi_valid(mi_valid),
+    .mi_ready(mi_ready),
+    .mi_first(mi_first),
+    .mi_data(mi_data),
+    .res_valid(res_valid),
+    .res_ready(res_ready),
+    .res_first(res_first),
+    .res_data(res_data),
+    .apb_pclk(apb_pclk),
+    .apb_presetn(apb_presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run settings
+  string test_name;
+  string case_root;
+  string case_name;
+  int seed;
+  real period;
+  real settle_window;
+  longint watchdog_limit;
+
+  // Case contents
+  logic [319:0] rs_memory [0:MAX_CASE*RS_BEATS-1];
+  logic [63:0] mi_memory [0:MAX_CASE*MI_BEATS-1];
+  logic [63:0] res_memory [0:2*MAX_CASE-1];
+  logic [31:0] count_memory [0:0];
+  int case_superblocks;
+
+  // Play plans and expected results
+  int rs_plan_line [0:MAX_PLAN*RS_BEATS-1];
+  bit rs_plan_first [0:MAX_PLAN*RS_BEATS-1];
+  int rs_plan_length;
+  int mi_plan_line [0:MAX_PLAN*MI_BEATS-1];
+  bit mi_plan_first [0:MAX_PLAN*MI_BEATS-1];
+  int mi_plan_length;
+  int expected_line [0:2*MAX_PLAN-1];
+  int expected_length;
+  int expected_position;
+
+  // Sender and sink state
+  longint cycle;
+  int rs_position;
+  int rs_limit;
+  int rs_accepted;
+  bit rs_busy;
+  int rs_jump;
+  int rs_gap_percent;
+  int rs_burst;
+  int mi_position;
+  int mi_limit;
+  int mi_accepted;
+  bit mi_busy;
+  int mi_jump;
+  int mi_gap_percent;
+  int mi_burst;
+  int res_limit;
+  int res_taken;
+  int res_stall_percent;
+  int res_burst;
+  bit res_held;
+  bit res_held_first;
+  logic [63:0] res_held_data;
+  logic [31:0] gap_random;
+  logic [31:0] fill_random;
+
+  // Core reset control
+  bit outputs_judged;
+  bit core_quiet;
+  bit core_release_request;
+  bit core_releasing;
+  longint core_release_mark;
+  longint rs_accept_after_release;
+  longint mi_accept_after_release;
+  realtime core_reset_time;
+
+  // APB side
+  bit apb_quiet;
+  bit apb_releasing;
+  longint apb_cycle;
+  longint apb_release_mark;
+  realtime apb_done_time;
+
+  // Receiver and register models
+  int rs_count;
+  bit rs_synced;
+  int mi_count;
+  bit mi_synced;
+  logic [1:0] ctrl_model;
+  logic [1:0] errors_model;
+  realtime errors_history_time [0:MAX_HISTORY-1];
+  logic [1:0] errors_history_value [0:MAX_HISTORY-1];
+  int errors_history_length;
+  realtime load_done_time [0:MAX_EVENTS-1];
+  int loads_done;
+  realtime result_first_time [0:MAX_EVENTS-1];
+  int results_first_taken;
+  realtime result_last_time [0:MAX_EVENTS-1];
+  int results_last_taken;
+
+  // Workload measurements
+  longint load_first_cycle [0:MAX_EVENTS-1];
+  longint load_last_cycle [0:MAX_EVENTS-1];
+  longint current_first_cycle;
+  longint result_offer_cycle [0:MAX_EVENTS-1];
+  int results_offered;
+
+  int failures;
+
+  // Failure report
+  task automatic fail(input string message);
+    failures++;
+    $display("BENCH FAIL in run %s at cycle %0d (%0t)", test_name, cycle, $realtime);
+    $error("%s", message);
+    if (failures >= 50) begin
+      $display("BENCH FAIL: too many failures");
+      $finish;
+    end
+  endtask
+
+  // Pseudo-random sources
+  function automatic logic [31:0] next_random(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  function automatic int gap_draw(input int range);
+    gap_random = next_random(gap_random);
+    return int'(gap_random % range);
+  endfunction
+
+  function automatic logic [31:0] fill_word();
+    fill_random = next_random(fill_random);
+    return fill_random;
+  endfunction
+
+  function automatic logic [319:0] fill_beat();
+    logic [319:0] beat;
+    for (int word = 0; word < 10; word++) begin
+      beat[32*word +: 32] = fill_word();
+    end
+    return beat;
+  endfunction
+
+  // Result beat decoding
+  function automatic string describe_result(input logic [63:0] beat, input int index);
+    if (index == 0) begin
+      return $sformatf("tag %04h, winners luma %0d Cb %0d Cr %0d, luma sum %0d, bits 30:28 %0d",
+                       beat[15:0], beat[19:16], beat[23:20], beat[27:24], beat[63:31], beat[30:28]);
+    end
+    return $sformatf("Cb sum %0d, Cr sum %0d, bits 63:62 %0d", beat[30:0], beat[61:31], beat[63:62]);
+  endfunction
+
+  // Case loading
+  task automatic load_case(input string name);
+    string folder;
+    int rs_lines;
+    int mi_lines;
+    folder = {case_root, "/", name};
+    case_name = name;
+    count_memory[0] = '1;
+    for (int line = 0; line < MAX_CASE * RS_BEATS; line++) begin
+      rs_memory[line] = '1;
+    end
+    for (int line = 0; line < MAX_CASE * MI_BEATS; line++) begin
+      mi_memory[line] = '1;
+    end
+    for (int line = 0; line < 2 * MAX_CASE; line++) begin
+      res_memory[line] = '1;
+    end
+
+    $readmemh({folder, "/count.hex"}, count_memory);
+    if (count_memory[0] == '1 || count_memory[0] == 0 || count_memory[0] > MAX_CASE) begin
+      fail($sformatf("case %s: count.hex is missing or holds %0h superblocks (1 to %0d allowed)",
+                     name, count_memory[0], MAX_CASE));
+      finish_run();
+    end
+    case_superblocks = int'(count_memory[0]);
+    rs_lines = case_superblocks * RS_BEATS;
+    mi_lines = case_superblocks * MI_BEATS;
+
+    $readmemh({folder, "/rs.hex"}, rs_memory);
+    $readmemh({folder, "/mi.hex"}, mi_memory);
+    $readmemh({folder, "/res.hex"}, res_memory);
+
+    // Line counts from sentinels
+    if (rs_memory[rs_lines-1] == '1 || (case_superblocks < MAX_CASE && rs_memory[rs_lines] != '1)) begin
+      fail($sformatf("case %s: rs.hex does not hold exactly %0d lines", name, rs_lines));
+    end
+    if (mi_memory[mi_lines-1] == '1 || (case_superblocks < MAX_CASE && mi_memory[mi_lines] != '1)) begin
+      fail($sformatf("case %s: mi.hex does not hold exactly %0d lines", name, mi_lines));
+    end
+    if (res_memory[2*case_superblocks-1] == '1
+        || (case_superblocks < MAX_CASE && res_memory[2*case_superblocks] != '1)) begin
+      fail($sformatf("case %s: res.hex does not hold exactly %0d lines", name, 2 * case_superblocks));
+    end
+
+    // Reserved result fields
+    for (int sb = 0; sb < case_superblocks; sb++) begin
+      if (res_memory[2*sb][30:28] != 0 || res_memory[2*sb+1][63:62] != 0
+          || int'(res_memory[2*sb][19:16]) >= NUM_LANES || int'(res_memory[2*sb][23:20]) >= NUM_LANES
+          || int'(res_memory[2*sb][27:24]) >= NUM_LANES) begin
+        fail($sformatf("case %s: res.hex superblock %0d is not a valid result", name, sb));
+      end
+    end
+    $display("case %s: %0d superblocks", name, case_superblocks);
+  endtask
+
+  task automatic require_superblocks(input int needed);
+    if (case_superblocks < needed) begin
+      fail($sformatf("run %s needs %0d superblocks of case %s, which has %0d",
+                     test_name, needed, case_name, case_superblocks));
+      finish_run();
+    end
+  endtask
+
+  // Plans
+  task automatic plan_rs(input int sb, input int from, input int count);
+    for (int beat = from; beat < from + count; beat++) begin
+      rs_plan_line[rs_plan_length] = sb * RS_BEATS + beat;
+      rs_plan_first[rs_plan_length] = (beat == 0);
+      rs_plan_length++;
+    end
+  endtask
+
+  task automatic plan_mi(input int sb, input int from, input int count, input bit with_first);
+    for (int beat = from; beat < from + count; beat++) begin
+      mi_plan_line[mi_plan_length] = sb * MI_BEATS + beat;
+      mi_plan_first[mi_plan_length] = with_first && (beat == 0);
+      mi_plan_length++;
+    end
+  endtask
+
+  task automatic expect_beat(input int line);
+    expected_line[expected_length] = line;
+    expected_length++;
+  endtask
+
+  task automatic expect_result(input int sb);
+    expect_beat(2 * sb);
+    expect_beat(2 * sb + 1);
+  endtask
+
+  task automatic plan_whole_case();
+    for (int sb = 0; sb < case_superblocks; sb++) begin
+      plan_rs(sb, 0, RS_BEATS);
+      plan_mi(sb, 0, MI_BEATS, 1'b1);
+      expect_result(sb);
+    end
+  endtask
+
+  task automatic open_streams();
+    rs_limit = NO_LIMIT;
+    mi_limit = NO_LIMIT;
+    res_limit = NO_LIMIT;
+  endtask
+
+  // Register model
+  task automatic record_errors();
+    if (errors_history_length < MAX_HISTORY) begin
+      errors_history_time[errors_history_length] = $realtime;
+      errors_history_value[errors_history_length] = errors_model;
+      errors_history_length++;
+    end else begin
+      fail("bench: ERRORS history is full");
+    end
+  endtask
+
+  task automatic raise_error(input int index);
+    if (!ctrl_model[1] && !errors_model[index]) begin
+      errors_model[index] = 1'b1;
+      record_errors();
+    end
+  endtask
+
+  task automatic reset_core_model();
+    rs_count = 0;
+    rs_synced = 1'b0;
+    mi_count = 0;
+    mi_synced = 1'b0;
+    errors_model = 2'b00;
+    record_errors();
+    loads_done = 0;
+    results_first_taken = 0;
+    results_last_taken = 0;
+    res_held = 1'b0;
+    rs_busy = 1'b0;
+    mi_busy = 1'b0;
+  endtask
+
+  // Stream acceptance
+  task automatic accept_rs();
+    bit first;
+    first = rs_first;
+    rs_busy = 1'b0;
+    rs_accepted++;
+    rs_position++;
+    if (core_releasing && rs_accept_after_release < 0) begin
+      rs_accept_after_release = cycle;
+    end
+
+    if (first) begin
+      if (rs_count != 0) begin
+        raise_error(ERROR_RS_FIRST);
+      end
+      rs_synced = 1'b1;
+      rs_count = 0;
+      current_first_cycle = cycle;
+    end else if (rs_count == 0) begin
+      // After a core reset beats are dropped without a flag until a first beat.
+      if (rs_synced) begin
+        raise_error(ERROR_RS_FIRST);
+      end
+      return;
+    end
+
+    rs_count++;
+    if (rs_count == RS_BEATS) begin
+      if (loads_done < MAX_EVENTS) begin
+        load_done_time[loads_done] = $realtime;
+        load_first_cycle[loads_done] = current_first_cycle;
+        load_last_cycle[loads_done] = cycle;
+      end
+      loads_done++;
+      rs_count = 0;
+    end
+  endtask
+
+  task automatic accept_mi();
+    bit first;
+    first = mi_first;
+    mi_busy = 1'b0;
+    mi_accepted++;
+    mi_position++;
+    if (core_releasing && mi_accept_after_release < 0) begin
+      mi_accept_after_release = cycle;
+    end
+
+    if (first) begin
+      if (mi_count != 0) begin
+        raise_error(ERROR_MI_FIRST);
+      end
+      mi_synced = 1'b1;
+      mi_count = 0;
+    end else if (mi_count == 0) begin
+      if (mi_synced) begin
+        raise_error(ERROR_MI_FIRST);
+      end
+      return;
+    end
+
+    mi_count++;
+    if (mi_count == MI_BEATS) begin
+      mi_count = 0;
+    end
+  endtask
+
+  // Result checking
+  task automatic take_result();
+    int line;
+    logic [63:0] expected;
+    bit expected_first;
+    res_taken++;
+    if (res_first) begin
+      if (results_first_taken < MAX_EVENTS) begin
+        result_first_time[results_first_taken] = $realtime;
+      end
+      results_first_taken++;
+    end else begin
+      if (results_last_taken < MAX_EVENTS) begin
+        result_last_time[results_last_taken] = $realtime;
+      end
+      results_last_taken++;
+    end
+
+    if (expected_position >= expected_length) begin
+      fail($sformatf("run %s: unexpected result beat first=%b data %016h (%s), all %0d expected beats already received",
+                     test_name, res_first, res_data, describe_result(res_data, res_first ? 0 : 1), expected_length));
+      return;
+    end
+    line = expected_line[expected_position];
+    expected = res_memory[line];
+    expected_first = (line % 2 == 0);
+    expected_position++;
+    if (res_data !== expected || res_first !== expected_first) begin
+      fail($sformatf("run %s: result mismatch on case %s superblock %0d beat %0d (result beat %0d of the run)\n  expected first=%b data %016h (%s)\n  received first=%b data %016h (%s)",
+                     test_name, case_name, line / 2, line % 2, expected_position - 1,
+                     expected_first, expected, describe_result(expected, line % 2),
+                     res_first, res_data, describe_result(res_data, line % 2)));
+    end
+  endtask
+
+  task automatic sample_result();
+    if (res_valid === 1'b1) begin
+      if (res_held) begin
+        if (res_first !== res_held_first || res_data !== res_held_data) begin
+          fail($sformatf("result beat changed while stalled: was first=%b %016h, now first=%b %016h",
+                         res_held_first, res_held_data, res_first, res_data));
+        end
+      end else if (res_first === 1'b1) begin
+        if (results_offered < MAX_EVENTS) begin
+          result_offer_cycle[results_offered] = cycle;
+        end
+        results_offered++;
+      end
+    end else if (res_held) begin
+      fail($sformatf("res_valid fell while a result beat was stalled (first=%b %016h)", res_held_first, res_held_data));
+    end
+
+    if (res_valid === 1'b1 && res_ready) begin
+      take_result();
+    end
+    res_held = (res_valid === 1'b1) && !res_ready;
+    res_held_first = res_first;
+    res_held_data = res_data;
+  endtask
+
+  // Core reset window checks
+  task automatic check_core_quiet(input string where);
+    if (rs_ready !== 1'b0 || mi_ready !== 1'b0 || res_valid !== 1'b0) begin
+      fail($sformatf("core reset window (%s): rs_ready=%b mi_ready=%b res_valid=%b, all must be 0",
+                     where, rs_ready, mi_ready, res_valid));
+    end
+  endtask
+
+  // Stream drivers
+  function automatic bit take_gap(input int percent, inout int burst);
+    if (burst > 0) begin
+      burst--;
+      return 1'b1;
+    end
+    if (percent == 0) begin
+      return 1'b0;
+    end
+    if (gap_draw(1000) < 3) begin
+      burst = 20 + gap_draw(60);
+      return 1'b1;
+    end
+    return gap_draw(100) < percent;
+  endfunction
+
+  task automatic drive_streams();
+    if (!rs_busy) begin
+      if (rs_position < rs_plan_length && rs_position < rs_limit && !take_gap(rs_gap_percent, rs_burst)) begin
+        rs_valid = 1'b1;
+        rs_first = rs_plan_first[rs_position];
+        rs_data = rs_memory[rs_plan_line[rs_position]];
+        rs_busy = 1'b1;
+      end else begin
+        rs_valid = 1'b0;
+        rs_first = fill_random[3];
+        rs_data = fill_beat();
+      end
+    end
+
+    if (!mi_busy) begin
+      if (mi_position < mi_plan_length && mi_position < mi_limit && !take_gap(mi_gap_percent, mi_burst)) begin
+        mi_valid = 1'b1;
+        mi_first = mi_plan_first[mi_position];
+        mi_data = mi_memory[mi_plan_line[mi_position]];
+        mi_busy = 1'b1;
+      end else begin
+        mi_valid = 1'b0;
+        mi_first = fill_random[7];
+        mi_data = {fill_word(), fill_word()};
+      end
+    end
+
+    res_ready = (res_taken < res_limit) && !take_gap(res_stall_percent, res_burst);
+  endtask
+
+  // Core cycle, driven after the falling edge and sampled just before the rising edge
+  task automatic core_cycle_loop();
+    forever begin
+      @(negedge clk);
+      if (core_release_request) begin
+        rst_n = 1'b1;
+        core_release_mark = cycle;
+        core_releasing = 1'b1;
+        rs_accept_after_release = -1;
+        mi_accept_after_release = -1;
+        if (rs_jump >= 0) begin
+          rs_position = rs_jump;
+          rs_jump = -1;
+        end
+        if (mi_jump >= 0) begin
+          mi_position = mi_jump;
+          mi_jump = -1;
+        end
+        rs_busy = 1'b0;
+        mi_busy = 1'b0;
+        core_release_request = 1'b0;
+      end
+      if (core_quiet) begin
+        check_core_quiet("falling edge");
+      end
+      drive_streams();
+
+      #(period / 2.0 - SAMPLE_MARGIN);
+      cycle++;
+      if (!outputs_judged) begin
+        continue;
+      end
+      if (core_quiet) begin
+        check_core_quiet("before rising edge");
+      end else if (rst_n && $isunknown({rs_ready, mi_ready, res_valid})) begin
+        fail($sformatf("unknown handshake output: rs_ready=%b mi_ready=%b res_valid=%b", rs_ready, mi_ready, res_valid));
+      end
+      if (rs_valid && rs_ready === 1'b1) begin
+        accept_rs();
+      end
+      if (mi_valid && mi_ready === 1'b1) begin
+        accept_mi();
+      end
+      sample_result();
+      if (core_quiet && core_releasing && cycle == core_release_mark + 2) begin
+        core_quiet = 1'b0;
+      end
+    end
+  endtask
+
+  // APB monitor
+  task automatic apb_monitor_loop();
+    forever begin
+      @(negedge apb_pclk);
+      if (apb_quiet && apb_pready !== 1'b0) begin
+        fail($sformatf("APB reset window (falling edge): apb_pready=%b, must be 0", apb_pready));
+      end
+      #(APB_PERIOD / 2.0 - SAMPLE_MARGIN);
+      apb_cycle++;
+      if (apb_quiet && apb_pready !== 1'b0) begin
+        fail($sformatf("APB reset window (before rising edge): apb_pready=%b, must be 0", apb_pready));
+      end
+      if (outputs_judged && !(apb_psel && apb_penable && !apb_pwrite) && apb_prdata !== 32'h0) begin
+        fail($sformatf("apb_prdata is %08h outside a read access phase", apb_prdata));
+      end
+      if (apb_quiet && apb_releasing && apb_cycle == apb_release_mark + 2) begin
+        apb_quiet = 1'b0;
+      end
+    end
+  endtask
+
+  // APB transfers
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                            output logic [31:0] read_data, output logic error);
+    int waits;
+    @(negedge apb_pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? write_data : fill_word();
+
+    @(negedge apb_pclk);
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      #(APB_PERIOD / 2.0 - SAMPLE_MARGIN);
+      if (apb_pready === 1'b1) begin
+        break;
+      end
+      waits++;
+      if (waits > 20) begin
+        fail($sformatf("APB access to %03h: no apb_pready after 20 cycles", address));
+        break;
+      end
+      @(negedge apb_pclk);
+    end
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    apb_done_time = $realtime;
+    if (waits != 0) begin
+      fail($sformatf("APB access to %03h took %0d wait states outside reset", address, waits));
+    end
+    if ($isunknown(error) || (!write && $isunknown(read_data))) begin
+      fail($sformatf("APB access to %03h: unknown response pslverr=%b prdata=%h", address, error, read_data));
+    end
+
+    if (write && address == ADDR_CTRL && error === 1'b0) begin
+      ctrl_model = write_data[1:0];
+      if (ctrl_model[1] && errors_model != 0) begin
+        errors_model = 2'b00;
+        record_errors();
+      end
+    end
+
+    @(negedge apb_pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = fill_random[11];
+    apb_paddr = 12'(fill_word());
+    apb_pwdata = fill_word();
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] value, input bit expect_error);
+    logic [31:0] ignored;
+    logic error;
+    apb_access(1'b1, address, value, ignored, error);
+    if (error !== expect_error) begin
+      fail($sformatf("APB write of %08h to %03h: pslverr=%b, expected %b", value, address, error, expect_error));
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] value, input bit expect_error);
+    logic error;
+    apb_access(1'b0, address, 32'h0, value, error);
+    if (error !== expect_error) begin
+      fail($sformatf("APB read of %03h: pslverr=%b, expected %b", address, error, expect_error));
+    end
+  endtask
+
+  task automatic check_register(input string name, input logic [11:0] address, input logic [31:0] expected);
+    logic [31:0] value;
+    apb_read(address, value, 1'b0);
+    if (value !== expected) begin
+      fail($sformatf("run %s: %s reads %08h, expected %08h", test_name, name, value, expected));
+    end
+  endtask
+
+  // Counter and flag windows
+  // A core-domain register reaches the APB side three to five APB cycles late, and each
+  // of its events lags the port handshake that causes it, so a read may show any value
+  // that the port-side model held within settle_window before the read completed.
+  function automatic int count_before(input realtime times [0:MAX_EVENTS-1], input int length, input realtime limit);
+    int count;
+    count = 0;
+    for (int index = 0; index < length && index < MAX_EVENTS; index++) begin
+      if (times[index] <= limit) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic check_counter(input bit results);
+    logic [31:0] value;
+    int lower;
+    int upper;
+    string name;
+    name = results ? "SB_DONE" : "SB_LOADED";
+    apb_read(results ? ADDR_SB_DONE : ADDR_SB_LOADED, value, 1'b0);
+    if (apb_done_time - core_reset_time < settle_window) begin
+      fail($sformatf("bench: %s read too soon after the core reset to judge", name));
+    end
+    if (results) begin
+      lower = count_before(result_last_time, results_last_taken, apb_done_time - settle_window);
+      upper = count_before(result_first_time, results_first_taken, apb_done_time);
+    end else begin
+      lower = count_before(load_done_time, loads_done, apb_done_time - settle_window);
+      upper = loads_done;
+    end
+    if (value[31:16] != 0 || int'(value[15:0]) < lower % 65536 || int'(value[15:0]) > upper % 65536) begin
+      fail($sformatf("run %s: %s reads %08h, expected %0d to %0d", test_name, name, value, lower, upper));
+    end
+  endtask
+
+  task automatic check_errors();
+    logic [31:0] value;
+    realtime limit;
+    bit seen;
+    logic [1:0] held;
+    apb_read(ADDR_ERRORS, value, 1'b0);
+    limit = apb_done_time - settle_window;
+    held = errors_history_value[0];
+    seen = 1'b0;
+    for (int index = 0; index < errors_history_length; index++) begin
+      if (errors_history_time[index] <= limit) begin
+        held = errors_history_value[index];
+      end else if (value[1:0] == errors_history_value[index]) begin
+        seen = 1'b1;
+      end
+    end
+    if (value[1:0] == held) begin
+      seen = 1'b1;
+    end
+    if (value[31:2] != 0 || !seen) begin
+      fail($sformatf("run %s: ERRORS reads %08h, expected %08h", test_name, value, {30'b0, errors_model}));
+    end
+  endtask
+
+  task automatic settle();
+    #(settle_window);
+  endtask
+
+  // Resets
+  task automatic core_reset_assert();
+    @(posedge clk);
+    #(0.3 * period);
+    rst_n = 1'b0;
+    core_reset_time = $realtime;
+    core_releasing = 1'b0;
+    reset_core_model();
+    #(SAMPLE_MARGIN);
+    check_core_quiet("cycle of the falling reset");
+    core_quiet = 1'b1;
+  endtask
+
+  task automatic core_reset_release();
+    core_release_request = 1'b1;
+    wait (core_release_request == 1'b0);
+    wait (core_quiet == 1'b0);
+  endtask
+
+  task automatic apb_reset_assert();
+    @(posedge apb_pclk);
+    #(0.3 * APB_PERIOD);
+    apb_presetn = 1'b0;
+    apb_releasing = 1'b0;
+    ctrl_model = 2'b00;
+    #(SAMPLE_MARGIN);
+    if (apb_pready !== 1'b0) begin
+      fail($sformatf("APB reset window (cycle of the falling reset): apb_pready=%b, must be 0", apb_pready));
+    end
+    apb_quiet = 1'b1;
+  endtask
+
+  // The release comes with the setup phase of a read, which must wait for the synchronizer.
+  task automatic apb_reset_release(input logic [11:0] address, input logic [31:0] expected);
+    int samples;
+    @(negedge apb_pclk);
+    apb_presetn = 1'b1;
+    apb_release_mark = apb_cycle;
+    apb_releasing = 1'b1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = address;
+
+    @(negedge apb_pclk);
+    apb_penable = 1'b1;
+    samples = 0;
+    forever begin
+      #(APB_PERIOD / 2.0 - SAMPLE_MARGIN);
+      samples++;
+      if (apb_pready === 1'b1) begin
+        break;
+      end
+      if (samples > 20) begin
+        fail("APB access after the APB reset: no apb_pready after 20 cycles");
+        break;
+      end
+      @(negedge apb_pclk);
+    end
+    if (samples < 2) begin
+      fail("APB access in the first cycle after the APB reset completed before the synchronizer released");
+    end
+    if (apb_pready === 1'b1 && (apb_prdata !== expected || apb_pslverr !== 1'b0)) begin
+      fail($sformatf("APB read of %03h after the APB reset: prdata=%08h pslverr=%b, expected %08h and 0",
+                     address, apb_prdata, apb_pslverr, expected));
+    end
+    $display("APB access after the APB reset completed at sample %0d of its access phase", samples);
+
+    @(negedge apb_pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    wait (apb_quiet == 1'b0);
+  endtask
+
+  task automatic power_on_reset();
+    #(0.2);
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    core_reset_time = $realtime;
+    reset_core_model();
+
+    // Outputs are judged only once the reset has acted
+    repeat (4) @(posedge apb_pclk);
+    outputs_judged = 1'b1;
+    core_quiet = 1'b1;
+    apb_quiet = 1'b1;
+    repeat (2) @(posedge apb_pclk);
+
+    core_reset_release();
+    @(negedge apb_pclk);
+    apb_presetn = 1'b1;
+    apb_release_mark = apb_cycle;
+    apb_releasing = 1'b1;
+    wait (apb_quiet == 1'b0);
+    repeat (2) @(posedge apb_pclk);
+  endtask
+
+  // Waits
+  task automatic wait_cycles(input longint count);
+    longint target;
+    target = cycle + count;
+    wait (cycle >= target);
+  endtask
+
+  task automatic wait_results();
+    wait (expected_position >= expected_length);
+  endtask
+
+  task automatic wait_streams_done();
+    wait (rs_position >= rs_plan_length && !rs_busy && mi_position >= mi_plan_length && !mi_busy);
+  endtask
+
+  // End of run
+  task automatic closing_checks();
+    wait_results();
+    wait_streams_done();
+    wait_cycles(400);
+    settle();
+    check_register("ID", ADDR_ID, ID_VALUE);
+    check_register("CTRL", ADDR_CTRL, {30'b0, ctrl_model});
+    check_register("STATUS when idle", ADDR_STATUS, ctrl_model[0] ? STATUS_HELD : 32'h0);
+    check_errors();
+    check_counter(1'b0);
+    check_counter(1'b1);
+    if (results_first_taken != results_last_taken) begin
+      fail($sformatf("%0d first result beats but %0d second beats taken", results_first_taken, results_last_taken));
+    end
+  endtask
+
+  task automatic finish_run();
+    if (failures == 0 && expected_length > 0 && expected_position == expected_length) begin
+      $display("run %s: %0d result beats checked, %0d cycles", test_name, expected_position, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("run %s: %0d of %0d result beats received, %0d failures", test_name, expected_position, expected_length, failures);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic watchdog_loop();
+    forever begin
+      #(1000.0 * period);
+      if (cycle > watchdog_limit) begin
+        $display("watchdog: rs %0d of %0d beats (limit %0d, ready %b), mi %0d of %0d (limit %0d, ready %b), results %0d of %0d, res_valid %b",
+                 rs_position, rs_plan_length, rs_limit, rs_ready, mi_position, mi_plan_length, mi_limit, mi_ready,
+                 expected_position, expected_length, res_valid);
+        fail($sformatf("run %s: watchdog expired after %0d cycles", test_name, cycle));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Runs
+  task automatic run_full_rate();
+    plan_whole_case();
+    watchdog_limit = 4000 * case_superblocks + 20000;
+    open_streams();
+    closing_checks();
+  endtask
+
+  task automatic run_stalls();
+    plan_whole_case();
+    plan_whole_case();
+    watchdog_limit = 24000 * case_superblocks + 40000;
+    rs_gap_percent = 30;
+    mi_gap_percent = 50;
+    res_stall_percent = 40;
+    $display("stalls: seed %0d, rs gaps %0d%%, mi gaps %0d%%, res_ready low %0d%%, plus bursts",
+             seed, rs_gap_percent, mi_gap_percent, res_stall_percent);
+    open_streams();
+
+    // The second pass runs with test_mode set, which only bypasses the reset synchronizers
+    // and must not change anything while both resets are inactive.
+    wait (rs_position >= rs_plan_length / 2);
+    @(negedge clk);
+    test_mode = 1'b1;
+    wait (expected_position >= expected_length - 2);
+    @(negedge clk);
+    test_mode = 1'b0;
+    closing_checks();
+  endtask
+
+  task automatic run_workload();
+    longint start;
+    longint span;
+    longint longest_span;
+    longint interval;
+    longint longest_interval;
+    int longest_sb;
+
+    plan_whole_case();
+    watchdog_limit = 4000 * case_superblocks + 20000;
+    open_streams();
+    closing_checks();
+
+    if (loads_done != case_superblocks || results_offered != case_superblocks || case_superblocks < 2) begin
+      fail($sformatf("workload: %0d loads and %0d results for %0d superblocks, cannot measure",
+                     loads_done, results_offered, case_superblocks));
+      return;
+    end
+
+    // Superblock cycles
+    // The first beats of a superblock can wait in the receiver's skid FIFO while the previous
+    // one is filtered, so we start the count at the later of its first beat and the earliest
+    // cycle its load can have started, which is 479 cycles before its last beat or the previous
+    // result if that came first. The specification counts to the lane's sums, and we count to
+    // res_valid, which adds the few cycles of winner selection and makes the figure pessimistic.
+    longest_span = 0;
+    longest_sb = 0;
+    for (int sb = 0; sb < case_superblocks; sb++) begin
+      start = load_first_cycle[sb];
+      if (sb > 0) begin
+        longint earliest;
+        earliest = load_last_cycle[sb] - longint'(RS_BEATS) + 1;
+        if (result_offer_cycle[sb-1] < earliest) begin
+          earliest = result_offer_cycle[sb-1];
+        end
+        if (earliest > start) begin
+          start = earliest;
+        end
+      end
+      span = result_offer_cycle[sb] - start;
+      $display("workload: superblock %0d first beat at cycle %0d, load from %0d to %0d, result at %0d, %0d cycles",
+               sb, load_first_cycle[sb], start, load_last_cycle[sb], result_offer_cycle[sb], span);
+      if (span > longest_span) begin
+        longest_span = span;
+        longest_sb = sb;
+      end
+    end
+
+    // Interval between superblocks
+    longest_interval = 0;
+    for (int sb = 1; sb < case_superblocks; sb++) begin
+      interval = load_first_cycle[sb] - load_first_cycle[sb-1];
+      if (interval > longest_interval) begin
+        longest_interval = interval;
+      end
+    end
+
+    $display("FIGURE sb_cycles %0d", longest_span);
+    $display("FIGURE sb_interval_cycles %0d", longest_interval);
+    $display("FIGURE superblocks_per_second %0d", longint'(1.0e9 / real'(longest_interval)));
+    $display("workload: %0d superblocks a second at 1 GHz from the longest interval", longint'(1.0e9 / real'(longest_interval)));
+    if (longest_span > longint'(SB_CYCLES_LIMIT)) begin
+      fail($sformatf("workload: superblock %0d took %0d cycles, limit %0d", longest_sb, longest_span, SB_CYCLES_LIMIT));
+    end
+    if (longest_interval > longint'(SB_INTERVAL_LIMIT)) begin
+      fail($sformatf("workload: interval between superblocks %0d cycles, limit %0d", longest_interval, SB_INTERVAL_LIMIT));
+    end
+  endtask
+
+  task automatic run_mi_order();
+    require_superblocks(4);
+    for (int sb = 0; sb < 4; sb++) begin
+      plan_rs(sb, 0, RS_BEATS);
+      plan_mi(sb, 0, MI_BEATS, 1'b1);
+      expect_result(sb);
+    end
+    watchdog_limit = 30000;
+    res_limit = NO_LIMIT;
+
+    // Early: both buffers take their mode info before any load
+    mi_limit = 2 * MI_BEATS;
+    wait (mi_accepted >= 2 * MI_BEATS);
+    wait_cycles(50);
+    if (rs_accepted != 0 || res_taken != 0) begin
+      fail("mi_order: stream activity before the loads were released");
+    end
+    rs_limit = 2 * RS_BEATS;
+    wait (expected_position >= 4);
+
+    // Late: mode info follows each complete load
+    for (int sb = 2; sb < 4; sb++) begin
+      rs_limit = (sb + 1) * RS_BEATS;
+      wait (rs_accepted >= (sb + 1) * RS_BEATS);
+      wait_cycles(100);
+      if (expected_position > 2 * sb) begin
+        fail($sformatf("mi_order: result of superblock %0d before its mode info", sb));
+      end
+      mi_limit = (sb + 1) * MI_BEATS;
+    end
+    closing_checks();
+  endtask
+
+  task automatic run_core_reset();
+    longint mark;
+    int copy_start;
+    require_superblocks(4);
+    for (int sb = 0; sb < 4; sb++) begin
+      plan_rs(sb, 0, RS_BEATS);
+      plan_mi(sb, 0, MI_BEATS, 1'b1);
+    end
+    copy_start = mi_plan_length;
+    plan_mi(3, 0, MI_BEATS, 1'b1);
+    expect_result(0);
+    expect_beat(2);
+    expect_result(3);
+    watchdog_limit = 30000;
+
+    // CTRL must survive the core reset
+    apb_write(ADDR_CTRL, CTRL_CLEAR_ERRORS, 1'b0);
+    check_register("CTRL", ADDR_CTRL, CTRL_CLEAR_ERRORS);
+
+    // Superblock 1 result half taken, superblock 2 loading, superblock 3 mode info on its way
+    rs_limit = NO_LIMIT;
+    mi_limit = 3 * MI_BEATS;
+    res_limit = 3;
+    wait (res_taken >= 3);
+    mark = cycle;
+    wait (rs_accepted >= 2 * RS_BEATS + 170 || cycle >= mark + 1450);
+    mi_limit = NO_LIMIT;
+    wait (rs_accepted >= 2 * RS_BEATS + 200 || cycle >= mark + 1500);
+    if (rs_accepted < 2 * RS_BEATS + 200) begin
+      $display("core_reset: note: superblock 2 had %0d beats accepted when the reset came, its load did not run while a result was pending",
+               rs_accepted - 2 * RS_BEATS);
+    end
+    if (!rs_valid || !mi_valid || res_valid !== 1'b1) begin
+      fail($sformatf("core_reset: expected a pending beat on every stream at the reset, rs_valid=%b mi_valid=%b res_valid=%b",
+                     rs_valid, mi_valid, res_valid));
+    end
+    if (mi_position <= 3 * MI_BEATS || mi_position >= copy_start) begin
+      fail($sformatf("core_reset: mode info of superblock 3 not under way at the reset (beat %0d of it)", mi_position - 3 * MI_BEATS));
+    end
+    $display("core_reset: reset at cycle %0d, superblock 2 beat %0d and superblock 3 mode-info beat %0d pending",
+             cycle, rs_position - 2 * RS_BEATS, mi_position - 3 * MI_BEATS);
+
+    core_reset_assert();
+
+    // Registers during the reset
+    #(8.0 * APB_PERIOD + 100.0 * period);
+    check_register("STATUS in core reset", ADDR_STATUS, 32'h0);
+    check_register("ERRORS in core reset", ADDR_ERRORS, 32'h0);
+    check_register("SB_LOADED in core reset", ADDR_SB_LOADED, 32'h0);
+    check_register("SB_DONE in core reset", ADDR_SB_DONE, 32'h0);
+    check_register("CTRL in core reset", ADDR_CTRL, CTRL_CLEAR_ERRORS);
+    apb_write(ADDR_CTRL, 32'h0, 1'b0);
+    wait_cycles(10);
+
+    // Restart with superblock 3
+    // The mode-info sender first finishes the beats it had started, which must be dropped without a flag.
+    rs_jump = 3 * RS_BEATS;
+    if (mi_position <= 3 * MI_BEATS) begin
+      mi_jump = copy_start;
+    end
+    res_limit = NO_LIMIT;
+    core_reset_release();
+    wait_cycles(40);
+    if (rs_accept_after_release < 0 || rs_accept_after_release > core_release_mark + 32) begin
+      fail($sformatf("core_reset: first rs beat after the reset not accepted within 32 cycles (%0d)", rs_accept_after_release));
+    end else if (rs_accept_after_release <= core_release_mark + 2) begin
+      fail("core_reset: rs beat accepted before the reset synchronizer released");
+    end
+    if (mi_accept_after_release < 0 || mi_accept_after_release > core_release_mark + 32) begin
+      fail($sformatf("core_reset: first mi beat after the reset not accepted within 32 cycles (%0d)", mi_accept_after_release));
+    end else if (mi_accept_after_release <= core_release_mark + 2) begin
+      fail("core_reset: mi beat accepted before the reset synchronizer released");
+    end
+    $display("core_reset: first beats after the release accepted %0d (rs) and %0d (mi) cycles after it",
+             rs_accept_after_release - core_release_mark, mi_accept_after_release - core_release_mark);
+
+    settle();
+    check_counter(1'b0);
+    check_counter(1'b1);
+    check_errors();
+    closing_checks();
+  endtask
+
+  task automatic run_apb_reset();
+    int held_count;
+    require_superblocks(3);
+    for (int sb = 0; sb < 3; sb++) begin
+      plan_rs(sb, 0, RS_BEATS);
+      plan_mi(sb, 0, MI_BEATS, 1'b1);
+      expect_result(sb);
+    end
+    watchdog_limit = 30000;
+    apb_write(ADDR_CTRL, CTRL_CLEAR_ERRORS, 1'b0);
+    open_streams();
+
+    // APB reset in the middle of a load
+    wait (rs_accepted >= 100);
+    apb_reset_assert();
+    repeat (3) @(negedge apb_pclk);
+    apb_reset_release(ADDR_CTRL, 32'h0);
+    check_register("ID after APB reset", ADDR_ID, ID_VALUE);
+    check_register("CTRL after APB reset", ADDR_CTRL, 32'h0);
+
+    // APB reset releases HOLD
+    wait (rs_accepted >= 2 * RS_BEATS);
+    apb_write(ADDR_CTRL, CTRL_HOLD | CTRL_CLEAR_ERRORS, 1'b0);
+    wait (res_taken >= 4);
+    wait_cycles(400);
+    held_count = rs_accepted;
+    wait_cycles(300);
+    if (rs_accepted != held_count || rs_accepted >= 3 * RS_BEATS) begin
+      fail($sformatf("apb_reset: load of superblock 2 went on under HOLD (%0d beats accepted)", rs_accepted - 2 * RS_BEATS));
+    end
+    apb_reset_assert();
+    repeat (2) @(negedge apb_pclk);
+    apb_reset_release(ADDR_CTRL, 32'h0);
+    wait_cycles(12 * 10);
+    check_counter(1'b0);
+    check_counter(1'b1);
+    closing_checks();
+  endtask
+
+  task automatic run_apb();
+    logic [11:0] read_only [5] = '{ADDR_ID, ADDR_STATUS, ADDR_ERRORS, ADDR_SB_LOADED, ADDR_SB_DONE};
+    logic [11:0] unmapped [8] = '{12'h018, 12'h01C, 12'h020, 12'h024, 12'h104, 12'h804, 12'hFFC, 12'h006};
+    logic [31:0] value;
+    longint mark;
+    int held_count;
+    require_superblocks(4);
+    plan_whole_case();
+    watchdog_limit = 40000;
+
+    // Reset values
+    check_register("ID", ADDR_ID, ID_VALUE);
+    check_register("CTRL", ADDR_CTRL, 32'h0);
+    check_register("STATUS", ADDR_STATUS, 32'h0);
+    check_register("ERRORS", ADDR_ERRORS, 32'h0);
+    check_register("SB_LOADED", ADDR_SB_LOADED, 32'h0);
+    check_register("SB_DONE", ADDR_SB_DONE, 32'h0);
+
+    // CTRL write and read
+    apb_write(ADDR_CTRL, 32'h1, 1'b0);
+    check_register("CTRL", ADDR_CTRL, 32'h1);
+    apb_write(ADDR_CTRL, 32'h2, 1'b0);
+    check_register("CTRL", ADDR_CTRL, 32'h2);
+    apb_write(ADDR_CTRL, 32'hFFFF_FFFF, 1'b0);
+    check_register("CTRL", ADDR_CTRL, 32'h3);
+    apb_write(ADDR_CTRL, 32'h0, 1'b0);
+    check_register("CTRL", ADDR_CTRL, 32'h0);
+
+    // Read-only registers
+    foreach (read_only[index]) begin
+      apb_write(read_only[index], 32'hFFFF_FFFF, 1'b1);
+    end
+    check_register("ID", ADDR_ID, ID_VALUE);
+    check_register("STATUS", ADDR_STATUS, 32'h0);
+    check_register("ERRORS", ADDR_ERRORS, 32'h0);
+    check_register("SB_LOADED", ADDR_SB_LOADED, 32'h0);
+    check_register("SB_DONE", ADDR_SB_DONE, 32'h0);
+
+    // Unmapped addresses
+    foreach (unmapped[index]) begin
+      apb_read(unmapped[index], value, 1'b1);
+      if (value !== 32'h0) begin
+        fail($sformatf("read of unmapped address %03h returned %08h", unmapped[index], value));
+      end
+      apb_write(unmapped[index], 32'hFFFF_FFFF, 1'b1);
+    end
+    check_register("CTRL after unmapped writes", ADDR_CTRL, 32'h0);
+
+    // BUSY, then HOLD during superblock 0
+    rs_limit = RS_BEATS;
+    mi_limit = MI_BEATS;
+    res_limit = NO_LIMIT;
+    wait (rs_accepted >= 1);
+    mark = cycle;
+    wait (cycle >= mark + 600);
+    check_register("STATUS during a superblock", ADDR_STATUS, STATUS_BUSY);
+    apb_write(ADDR_CTRL, CTRL_HOLD, 1'b0);
+    check_register("CTRL", ADDR_CTRL, CTRL_HOLD);
+    check_register("STATUS during a superblock with HOLD", ADDR_STATUS, STATUS_BUSY);
+    wait (res_taken >= 2);
+    wait_cycles(20);
+    settle();
+    check_register("STATUS held", ADDR_STATUS, STATUS_HELD);
+    check_counter(1'b0);
+    check_counter(1'b1);
+
+    // No load starts under HOLD
+    rs_limit = NO_LIMIT;
+    mi_limit = NO_LIMIT;
+    wait_cycles(300);
+    held_count = rs_accepted;
+    wait_cycles(300);
+    if (rs_accepted != held_count || rs_accepted >= 2 * RS_BEATS) begin
+      fail($sformatf("apb: load of superblock 1 went on under HOLD (%0d beats accepted)", rs_accepted - RS_BEATS));
+    end
+    if (expected_position != 2) begin
+      fail("apb: a result appeared under HOLD");
+    end
+    check_counter(1'b0);
+    apb_write(ADDR_CTRL, 32'h0, 1'b0);
+
+    // CLEAR_ERRORS during traffic
+    apb_write(ADDR_CTRL, CTRL_CLEAR_ERRORS, 1'b0);
+    check_register("CTRL", ADDR_CTRL, CTRL_CLEAR_ERRORS);
+    check_errors();
+    apb_write(ADDR_CTRL, 32'h0, 1'b0);
+
+    // Counters while superblocks pass
+    while (expected_position < expected_length) begin
+      check_counter(1'b0);
+      check_counter(1'b1);
+      check_register("ID", ADDR_ID, ID_VALUE);
+      apb_write(ADDR_SB_LOADED, 32'h0, 1'b1);
+      apb_write(ADDR_SB_DONE, 32'h0, 1'b1);
+    end
+    closing_checks();
+  endtask
+
+  task automatic run_first_errors();
+    require_superblocks(4);
+
+    // Superblock 1 is cut by the first beat of superblock 2, and a copy of
+    // superblock 1's mode info without mi_first goes ahead of superblock 3's.
+    plan_rs(0, 0, RS_BEATS);
+    plan_rs(1, 0, 100);
+    plan_rs(2, 0, RS_BEATS);
+    plan_rs(3, 0, RS_BEATS);
+    plan_mi(0, 0, MI_BEATS, 1'b1);
+    plan_mi(2, 0, MI_BEATS, 1'b1);
+    plan_mi(1, 0, MI_BEATS, 1'b0);
+    plan_mi(3, 0, MI_BEATS, 1'b1);
+    expect_result(0);
+    expect_result(2);
+    expect_result(3);
+    watchdog_limit = 30000;
+
+    check_register("ERRORS", ADDR_ERRORS, 32'h0);
+    rs_limit = NO_LIMIT;
+    mi_limit = 2 * MI_BEATS;
+    res_limit = NO_LIMIT;
+
+    // Misplaced rs_first
+    wait (rs_accepted >= RS_BEATS + 100 + 20);
+    settle();
+    if (errors_model != 2'b01) begin
+      fail("first_errors: bench model did not flag RS_FIRST");
+    end
+    check_register("ERRORS after a misplaced rs_first", ADDR_ERRORS, 32'h1);
+
+    // Missing mi_first
+    mi_limit = 3 * MI_BEATS;
+    wait (mi_accepted >= 3 * MI_BEATS);
+    settle();
+    check_register("ERRORS after a missing mi_first", ADDR_ERRORS, 32'h3);
+
+    // CLEAR_ERRORS
+    apb_write(ADDR_CTRL, CTRL_CLEAR_ERRORS, 1'b0);
+    settle();
+    check_register("ERRORS with CLEAR_ERRORS", ADDR_ERRORS, 32'h0);
+    apb_write(ADDR_CTRL, 32'h0, 1'b0);
+    settle();
+    check_register("ERRORS after CLEAR_ERRORS", ADDR_ERRORS, 32'h0);
+
+    mi_limit = NO_LIMIT;
+    closing_checks();
+  endtask
+
+  // Clocks
+  task automatic core_clock_loop();
+    forever begin
+      #(period / 2.0);
+      clk = ~clk;
+    end
+  endtask
+
+  task automatic apb_clock_loop();
+    #(3.3);
+    forever begin
+      apb_pclk = ~apb_pclk;
+      #(APB_PERIOD / 2.0);
+    end
+  endtask
+
+  // Main
+  initial begin
+    clk = 1'b0;
+    rst_n = 1'b1;
+    rs_valid = 1'b0;
+    rs_first = 1'b0;
+    rs_data = '0;
+    mi_valid = 1'b0;
+    mi_first = 1'b0;
+    mi_data = '0;
+    res_ready = 1'b0;
+    apb_pclk = 1'b0;
+    apb_presetn = 1'b1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+
+    cycle = 0;
+    rs_position = 0;
+    rs_limit = 0;
+    rs_accepted = 0;
+    rs_busy = 1'b0;
+    rs_jump = -1;
+    rs_gap_percent = 0;
+    rs_burst = 0;
+    mi_position = 0;
+    mi_limit = 0;
+    mi_accepted = 0;
+    mi_busy = 1'b0;
+    mi_jump = -1;
+    mi_gap_percent = 0;
+    mi_burst = 0;
+    res_limit = 0;
+    res_taken = 0;
+    res_stall_percent = 0;
+    res_burst = 0;
+    res_held = 1'b0;
+    res_held_first = 1'b0;
+    res_held_data = '0;
+    rs_plan_length = 0;
+    mi_plan_length = 0;
+    expected_length = 0;
+    expected_position = 0;
+    outputs_judged = 1'b0;
+    core_quiet = 1'b0;
+    core_release_request = 1'b0;
+    core_releasing = 1'b0;
+    core_release_mark = 0;
+    rs_accept_after_release = -1;
+    mi_accept_after_release = -1;
+    core_reset_time = 0.0;
+    apb_quiet = 1'b0;
+    apb_releasing = 1'b0;
+    apb_cycle = 0;
+    apb_release_mark = 0;
+    apb_done_time = 0.0;
+    ctrl_model = 2'b00;
+    errors_model = 2'b00;
+    errors_history_length = 0;
+    loads_done = 0;
+    results_first_taken = 0;
+    results_last_taken = 0;
+    current_first_cycle = 0;
+    results_offered = 0;
+    failures = 0;
+    watchdog_limit = 100000;
+
+    // Plusargs
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "none";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", period)) begin
+      period = 1.0;
+    end
+    if (!$value$plusargs("case_dir=%s", case_root)) begin
+      case_root = "tests/cases";
+    end
+    if (period < 0.2) begin
+      $display("period_ns %f is too short for this testbench", period);
+      period = 1.0;
+      fail("bad +period_ns");
+    end
+    settle_window = 6.0 * APB_PERIOD + 100.0 * period;
+    gap_random = 32'h9E37_79B9 ^ seed;
+    if (gap_random == 0) begin
+      gap_random = 32'h1;
+    end
+    fill_random = 32'h2545_F491 + seed;
+    $display("run %s: core clock %0.3f ns, seed %0d, cases from %s", test_name, period, seed, case_root);
+
+    // Case for the run
+    case (test_name)
+      "lengths", "levels", "borders", "blocks", "random", "workload": load_case(test_name);
+      "stalls", "core_reset": load_case("random");
+      "mi_order": load_case("borders");
+      "apb_reset": load_case("blocks");
+      "apb": load_case("lengths");
+      "first_errors": load_case("levels");
+      default: begin
+        fail($sformatf("unknown run +test=%s", test_name));
+        finish_run();
+      end
+    endcase
+
+    fork
+      core_clock_loop();
+      apb_clock_loop();
+      core_cycle_loop();
+      apb_monitor_loop();
+      watchdog_loop();
+    join_none
+
+    power_on_reset();
+
+    case (test_name)
+      "lengths", "levels", "borders", "blocks", "random": run_full_rate();
+      "workload": run_workload();
+      "stalls": run_stalls();
+      "mi_order": run_mi_order();
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      "apb": run_apb();
+      "first_errors": run_first_errors();
+      default: ;
+    endcase
+    finish_run();
+  end
+
+endmodule
