@@ -1,7 +1,9 @@
 {
   "top": "lfs_lane",
   "files": [
-    "rtl/common/*.sv",
+    "rtl/common/lfs_clock_gate.sv",
+    "rtl/common/lfs_ram_256x128.sv",
+    "rtl/common/lfs_ram_256x32.sv",
     "rtl/lane/*.sv"
   ],
   "inc": [],
@@ -20,6 +22,9 @@
   "bench": {
     "top": "lfs_tb",
     "files": [
+      "rtl/common/lfs_sync.sv",
+      "rtl/common/lfs_reset_sync.sv",
+      "rtl/common/lfs_ram_128x64.sv",
       "rtl/top/*.sv",
       "tb/*.sv"
     ],

@@ -28,3 +28,8 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram7_256x32"
+
+# The top's macro, which the lane's bench needs as the rest of the design
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
