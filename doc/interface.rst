@@ -191,6 +191,17 @@ Each superblock's mode info belongs to the load with the same position in the
 stream: the first complete mode info after a reset goes with the first
 complete load.
 
+The receiver's skid FIFO holds four beats behind its capture register, so up
+to five beats of the next superblock can be taken while the current one is
+filtered, and they wait there. The result FIFO holds two results (four
+beats) behind its output register. HOLD stops the next load from starting,
+but the beats already in the skid FIFO stay there until HOLD is released.
+
+A load beat counts as the superblock's first beat when it is written to the
+lanes, not when it enters the skid FIFO. The testbench's figure for a
+superblock runs from that beat, or from the first cycle at which the load
+could have started, to the superblock's first result beat.
+
 Registers
 ---------
 
@@ -204,9 +215,9 @@ address   name          access  reset  content
 0x000     ID            RO      see    31:8 ``0x4C4653``, 7:0 ``NUM_LANES``
 0x004     CTRL          RW      0      0 HOLD: no new superblock load starts;
                                        1 CLEAR_ERRORS: ERRORS bits are held at 0 while it is 1
-0x008     STATUS        RO      0      0 BUSY: a superblock is between its first load beat and
-                                       its result entering the FIFO; 1 HELD: HOLD is 1 and no
-                                       superblock is in progress
+0x008     STATUS        RO      0      0 BUSY: a superblock is between its first beat written
+                                       to the lanes and its result entering the FIFO; 1 HELD:
+                                       HOLD is 1 and no superblock is in progress
 0x00C     ERRORS        RO      0      0 RS_FIRST: ``rs_first`` in the wrong place;
                                        1 MI_FIRST: ``mi_first`` in the wrong place (sticky)
 0x010     SB_LOADED     RO      0      15:0 superblocks whose load completed, modulo 65536
@@ -350,6 +361,12 @@ horizontal. The pipe filters the edge's four rows (columns) with the
 specification's rules for that length and level. Samples of the edge's
 neighbourhood that the filter neither modifies nor reads are left as they are.
 
+``cmd_horizontal`` also sets how the block read in that step is stored, so a
+read and the edge it carries must belong to the same pass. The sequencer
+therefore ends the vertical pass with one step whose read has
+``cmd_enable`` = 0 and carries the last vertical edge, and it starts every
+superblock with ``cmd_horizontal`` = 0.
+
 Write (slots 2 and 3). In step s the pipe writes back block s - 8, with every
 filter result that touches it, to the bank pair and word that the command
 gives (normally the word from which block s - 8 was read). With
@@ -365,7 +382,8 @@ reads and changes only p1 to q1. The two edges that a window sees in
 consecutive steps of one pipe never touch the same sample (true of AV1 lengths
 taken from the smaller transform).
 The sequencer ends every pass stream with enough steps that each block read is
-also written back.
+also written back. ``cmd_error`` is 0 whenever ``cmd_enable`` is 0.
+``cmd_plane`` = 3 and lengths 5 to 7 are never sent.
 
 Sums. ``cmd_last`` = 1 on the last slot command of the superblock. At most 32
 cycles later the lane raises ``err_valid`` for one cycle with the three sums of

@@ -294,3 +294,184 @@ arrive while the current one is filtered. The load of superblock n + 1 starts
 when every lane has finished the horizontal pass of n and the result FIFO has
 room for a result. Its vertical pass starts only once its mode-info buffer is
 full, and the lanes take their levels with that start.
+
+Size and lane count
+-------------------
+
+The first synthesis at 1.0 ns (SS corner, scan-ready flops, every register
+kept) gave 29,245 cells a lane, 6,881 of them flip-flops, and 16,345 cells at
+the top with the lanes as black boxes. A lane is over the 22,300 cells below
+which eight lanes would bring the design nearer its planned 172,000 cells, so
+``NUM_LANES`` stays at 6: 191,815 cells in all before layout, 12% over the
+plan. The lane is bigger than its 26,000-cell estimate mainly because its two
+eight-block windows (2,560 flip-flops) and the filter pipes' line registers
+are kept flat for timing. The RTL works at 8 lanes as well (the top's own
+simulation ran at both counts), but the floorplan below is for six.
+
+Clocks, resets and modes
+------------------------
+
+=========  ============  ===========  ==============  =================================
+clock      port          func         shift           domain
+=========  ============  ===========  ==============  =================================
+core       ``clk``       1.0 ns       10 ns           everything but the APB registers
+APB        ``apb_pclk``  10 ns        10 ns           APB registers, asynchronous to core
+=========  ============  ===========  ==============  =================================
+
+In ``shift`` mode both clocks run at 100 MHz, ``scan_en`` is 1 and
+``test_mode`` is 1. Timing is closed at the SS corner (0.63 V, 100 C) with 5%
+on-chip variation on cells and nets, 10% on the SRAM macros, whose views are
+typical-only, 30 ps of setup and 8 ps of hold uncertainty, and for hold also
+at the FF corner.
+
+The crossings between the two clocks are single-bit level signals through
+two-flop synchronizers: the CTRL bits into the core domain, and the STATUS
+and ERRORS flags and the Gray-coded counters into the APB domain. Each
+crossing is bounded by a maximum delay of one core period, which keeps the
+bits of a Gray count within one destination cycle of each other.
+
+Scan is full. The kit's scan flop has no asynchronous reset, so every flop
+except the four reset-synchronizer flops uses a synchronous reset or none, and
+those synchronizers are bypassed in test mode. Clock gates are the kit's ICG
+behind a wrapper, with the test enable on ``scan_en``. Each lane has four
+chains on its own test ports, and the top joins them two by two, with one
+chain for the top's core domain and one for the APB domain.
+
+Timing plan
+-----------
+
+Port budgets count from the mean clock arrival at each level's own registers.
+The stream arrives 650 ps into the cycle, so its capture flops sit right
+behind the west pins, and ``rs_ready`` leaves a flop beside its pin. The load
+reaches the lanes through three registers: the receiver's broadcast register
+at the spine's west end, one register for each lane column, and the lane's
+input register, so no hop is longer than about 200 um. The edge commands have
+exactly two registers, the sequencer's and the lane's input register, and the
+top wire between them gets the whole cycle. The lane's bank address register
+follows, so every SRAM address is three cycles from the sequencer.
+
+The lane's ports are timed as follows. Every lane input is launched by a top
+register one cycle earlier, and the longest hop, from the sequencer at the
+spine's centre to the far end of an outer lane column, is about 260 um:
+
+====================================================  =========
+item                                                  ps
+====================================================  =========
+top register clock to output, SS, 5% derate           60
+260 um of buffered wire on M4 and M5                  about 390
+margin                                                100
+input arrival at the lane pin                         550
+====================================================  =========
+
+This leaves the lane 420 ps, less setup, from its pin to its input register.
+Every lane output leaves a flop. Winner selection at the spine's east end is
+up to about 400 um from an outer lane's pins, so the lane gets 300 ps for its
+clock to output and pin buffer (output delay 700 ps), and the top keeps 670 ps
+for the wire. Minimum delays are 0 on both sides.
+
+Inside a lane the 218 ps SRAM read goes into the window registers through one
+AND-OR select of bank and orientation. The filter pipe has four stages: the
+line register, tests and tap sums as carry-save trees, the filter choice, and
+the masked output that is merged into the window. The error unit has
+differences, squares and an adder tree ahead of one adder for each
+accumulator.
+
+Floorplan
+---------
+
+The top is a 3:2 rectangle of 494.1 x 329.4 um, the smallest that holds six
+lanes of 150.0 x 142.6 um in three columns and two rows with 12 um channels
+between the columns and a 40 um spine between the rows. The north row is
+mirrored, so every lane's pin edge faces the spine. Standard cells of the top
+stand only in the spine.
+
+==========================  ========================================================
+item                        place
+==========================  ========================================================
+lanes, south row            ``u_lane0``, ``u_lane2``, ``u_lane4`` at x = 10.1, 172.1, 334.1 um, y = 2.1 um
+lanes, north row (MX)       ``u_lane1``, ``u_lane3``, ``u_lane5`` at the same x, y = 184.7 um
+spine                       y = 144.7 to 184.7 um
+mode-info macros            back to back at the die's centre, pins facing outward
+receiver                    spine's west end, behind the stream pins and ``clk``
+winner selection            spine's east end, behind the result pins
+APB registers               where the APB pins come up the west channel
+==========================  ========================================================
+
+============  ============================================================
+edge          pins
+============  ============================================================
+west          ``rs_*`` within the spine, ``clk`` and ``rst_n`` at its middle
+east          ``res_*`` within the spine
+north         ``mi_*``, down the two channels
+south         ``apb_*`` and the APB chain in the west channel, the other test pins in the east channel
+============  ============================================================
+
+A lane is 150.0 x 142.6 um. Its first placement gave 58% utilization counting
+the macros, near the plan's 53%. The eight macros stand in a row along the
+lane's south edge, away from the spine: the working banks LW and CW in the
+middle, nearest the filter pipes, and the source banks LS and CS toward the
+sides, nearest the error unit. The 256x32 macros stand beside their 256x128
+partners, and every macro's pin edge faces a channel. The pipes, windows and
+error unit fill the band along the north edge, where all signal pins lie.
+
+Power grid
+----------
+
+Lanes route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry only
+power. A lane's grid is M1 and M2 rails with M5 and M6 straps, and its supply
+pins are on M6. The top adds M5 and M6 straps in the spine, M7 straps over
+everything, and an M8 and M9 mesh of 1.6 um strap pairs at 54 um, fed at 54
+bump sites on M9 at a 54 um pitch, VDD and VSS in a checkerboard. The
+integration notes list the bump sites. The 3% static drop is shared as 1% in
+the lane and 2% at the top, with each macro counted at its stated power
+(4 mW for a 256x128, 1.5 mW for a 256x32 and 2 mW for a 128x64 macro).
+
+Kit update
+----------
+
+After sign-off of the frozen design the kit is updated by a script, applied to
+a copy of the installed platform outside the repository. It raises the
+capacitance per unit length of M2 to M5 by 10% in the technology LEF, in the
+extraction rules and in the platform's layer RC table, from which placement,
+the clock tree and repair take their estimates. It also bans two groups of
+cells, after a pin-access defect:
+
+* every SLVT cell at the smallest drive strength of its family, and
+* every AOI or OAI cell with a three-input stage, at every threshold voltage
+  and drive strength.
+
+A family is a cell name without its drive suffix, so ``NAND2xp33``,
+``NAND2xp5`` and ``NAND2x2`` are one family, while the ``f`` buffers and the
+``DC`` clock cells form families of their own. Fill, decap and tap cells have
+no signal pin and stay allowed. A stage of an AOI or OAI cell is one digit of
+its name, the number of inputs of one AND or OR group, so ``AOI31`` is banned
+and ``AOI211`` is not. From the installed libraries this gives 96 SLVT cells
+and 80 AOI and OAI cells (18 stage patterns in four flavours):
+
+===========  =============================================================================
+group        cells (``_ASAP7_75t_SL`` or every flavour)
+===========  =============================================================================
+SLVT         A2O1A1Ixp33, A2O1A1O1Ixp25, AND2x2, AND3x1, AND4x1, AND5x1, AO211x2, AO21x1,
+             AO221x1, AO222x2, AO22x1, AO31x2, AO322x2, AO32x1, AO331x1, AO332x1, AO333x1,
+             AO33x2, AOI211xp5, AOI21xp33, AOI221xp5, AOI222xp33, AOI22xp33, AOI311xp33,
+             AOI31xp33, AOI321xp33, AOI322xp5, AOI32xp33, AOI331xp33, AOI332xp33,
+             AOI333xp33, AOI33xp33, BUFx2, BUFx4f, CKINVDCx5p33, DFFASRHQNx1, DFFHQNx1,
+             DFFHQx4, DFFLQNx1, DFFLQx4, DHLx1, DLLx1, FAx1, HAxp5, HB1xp67, HB2xp67,
+             HB3xp67, HB4xp67, ICGx1, ICGx2p67DC, INVxp33, MAJIxp5, MAJx2, NAND2xp33,
+             NAND3xp33, NAND4xp25, NAND5xp2, NOR2xp33, NOR3xp33, NOR4xp25, NOR5xp2,
+             O2A1O1Ixp33, OA211x2, OA21x2, OA221x2, OA222x2, OA22x2, OA31x2, OA331x1,
+             OA332x1, OA333x1, OA33x2, OAI211xp5, OAI21xp33, OAI221xp5, OAI222xp33,
+             OAI22xp33, OAI311xp33, OAI31xp33, OAI321xp33, OAI322xp33, OAI32xp33,
+             OAI331xp33, OAI332xp33, OAI333xp33, OAI33xp33, OR2x2, OR3x1, OR4x1, OR5x1,
+             SDFHx1, SDFLx1, TIEHIx1, TIELOx1, XNOR2xp5, XOR2xp5
+AOI, OAI     AOI31, AOI311, AOI32, AOI321, AOI322, AOI33, AOI331, AOI332, AOI333, OAI31,
+             OAI311, OAI32, OAI321, OAI322, OAI33, OAI331, OAI332, OAI333, each at every
+             drive (xp33, xp5, xp67 where it exists) in the L, R, SL and SRAM flavours
+===========  =============================================================================
+
+Both groups are banned because of a pin-access defect that the kit update
+reports for them. The kit-update script derives
+the same list from the installed libraries, so a kit with other cells gives
+its own list. The ECO works on the frozen routed databases
+by cell swaps, timing repair and incremental routing, with no new synthesis
+or floorplan.
