@@ -1,0 +1,27 @@
+# lfs_top layout settings
+
+# outline
+# The die is the smallest 3:2 rectangle that holds the lane array with its channels,
+# the spine and the edge margin on every side.
+set aspect_ratio 1.5
+set channel_width 12.0
+set spine_height 40.0
+set edge_margin 2.0
+set core_margin 1.0
+set lane_columns 3
+set lane_rows 2
+
+# keep-outs
+set macro_halo_x 2.16
+set macro_halo_y 1.08
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+set top_supply_layer M9
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5}
+
+# placement
+set placement_density 0.60
+set tap_distance 25
