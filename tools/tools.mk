@@ -36,5 +36,57 @@ TOP_LAYOUT_ALLOW = STA-3793
 SIMULATE = $(POPPY)
 PROVE = $(EQCHECK)
 
+# Netlist of a layout database without its physical-only cells:
+# $(call WRITE_NETLIST,script,log)
+WRITE_NETLIST = $(LAYOUT) -log $(2) $(1) > /dev/null
+
+# Equivalence of a netlist with its RTL, set up by the PROVE_ variables in
+# the environment. Only a full proof exits 0.
+PROVE_BUDGET_S ?= 600
+PROVE_LEVEL = PROVE_GATESYN=$(GATESYN) PROVE_EQCHECK=$(EQCHECK) \
+  PROVE_THREADS=$(TOOL_THREADS) PROVE_BUDGET_S=$(PROVE_BUDGET_S) tclsh tools/prove.tcl
+
 # Versions, part of every content stamp, so a new tool version rebuilds
 TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version; $(POPPY) --version; $(EQCHECK) --version
+
+# Codes that the lane's stages after placement let pass
+# STA-1140: the SRAM macros have one typical view, which is read into the
+# slow and the fast corner alike under the same library name.
+# STA-1122: the fast view of the RVT XNOR2 and XOR2 cells has a third,
+# non-unate arc from each input that the slow view lacks. With both corners
+# in one session the fast corner keeps the two unate arcs. Sign-off times
+# each corner alone and sees the third arc too.
+# STA-1556: the end checks name no corner and so judge the slow one. The
+# stages report setup and hold at both corners by name.
+# DRT-9890: the technology LEF's density rules for M5 and Pad are not kept
+# by the router. Metal density is not among the lane's checks.
+LANE_LAYOUT_ALLOW = STA-1140,STA-1122,STA-1556,DRT-9890
+
+# Codes that the top's stages from the clock tree on let pass
+# STA-1122: the fast corner's XOR2 and XNOR2 views have a non-unate arc group beside
+# the positive and negative unate ones that every corner has. The extra group is
+# passed by, and the two that match are still timed.
+# STA-9764 on apb_pwdata: the unread bits apb_pwdata[31:2] have port delays and no
+# load, and once the delays name a reference pin they are listed as unconstrained
+# endpoints. The stage then lists every such endpoint itself and fails on any other.
+# STA-9735: the SDC is read again once the tree is built and in each mode, so its
+# clocks are defined anew on purpose.
+# STA-1556: the end checks name no corner, and take the first one, SS. The stages
+# name the corner in their own reports.
+# DRT-9890: the technology LEF's density rules on M5 and the pad layer are not the
+# router's to hold. Density goes to the sign-off deck.
+TOP_BACKEND_ALLOW = $(TOP_LAYOUT_ALLOW),STA-1122,STA-9764:apb_pwdata,STA-9735,STA-1556,DRT-9890
+
+# The project's own checks (mk/checks.mk)
+# Four-state simulation of a bench from a file list, pinned to TOOL_THREADS:
+# $(call SIMULATE_FOUR_STATE,top,file list,log[,plusargs])
+SIMULATE_FOUR_STATE = $(POPPY) sim --threads $(TOOL_THREADS) -f $(2) --top $(1) $(4) > $(3) 2>&1
+
+# The same for a netlist with the kit's cell models, without their timing
+SIMULATE_NETLIST = $(POPPY) sim --threads $(TOOL_THREADS) -nospecify -f $(2) --top $(1) $(4) > $(3) 2>&1
+
+# A layout script that only reads, run by the router: $(call LAYOUT_READ,script,log)
+LAYOUT_READ = $(LAYOUT) -log $(2) $(1)
+
+# Flat timing across both levels, in the router's timer: $(call TIMING_FLAT,script,log)
+TIMING_FLAT = $(LAYOUT) -log $(2) $(1)
