@@ -30,7 +30,7 @@ ci-function-lane:
 
 # The lane's flow through placement, its proof against the RTL, the top's
 # placement on the lane's views, and the floorplan and scan check of both
-ci-flow: lane-gpl lane-eqcheck lane-abstract top-place floorplan-check floorplan-check-negative
+ci-flow: lane-gpl lane-equivalence lane-equivalence-negative lane-abstract top-place floorplan-check floorplan-check-negative
 
 # Constraints and taps of both placed levels
 ci-early: ci-flow
