@@ -13,15 +13,18 @@ switch $corner {
 foreach lib [concat $libs $kit_macro_libs] {
   read_liberty $lib
 }
-read_db $::env(LANE_DIR)/3_place.odb
+read_db $::env(LANE_DIR)/5_route.odb
 
 # The view has no driving cell on its ports, since the top's own drivers
-# take that place, and keeps the scan paths for both modes of the top.
+# take that place, and keeps the scan paths for both modes of the top. Its
+# clock latency is that of the routed tree.
 set ::env(SDC_PORT_DRIVERS) 0
 set ::env(SDC_FREE_SCAN_ENABLE) 1
+set ::clock_tree_built 1
 read_sdc $::env(LANE_SDC)
+set_propagated_clock [all_clocks]
 source $kit_wire_rc
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $kit_rcx_rules
 
 write_timing_model -library_name lfs_lane_$corner $::env(LANE_DIR)/lfs_lane_$corner.lib
 if {$corner eq "SS"} {
