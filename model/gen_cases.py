@@ -276,6 +276,7 @@ class Spec:
     stripes: int = 0
     noise: float = None
     scrambled: bool = False
+    boundary: int = None
 
 
 def deblock_above(recon_planes, records, levels, sharpness):
@@ -348,7 +349,56 @@ def build_superblock(rng, spec, tag):
             for x in range(size):
                 recon[plane].set(y, x, filtered[plane].get(size + y, x))
     poison_unused(rng, header, recon, source)
+    if spec.boundary is not None:
+        paint_boundary(rng, header, recon, source, spec.boundary)
     return header, records, recon, source
+
+
+def boundary_lines(blim, lim, thr):
+    """Steps (d, p1 - p0, q0 - q1) whose narrow mask sum is exactly blim, with no high edge variance."""
+    found = []
+    for d in range(1, blim // 2 + 1):
+        for e1 in range(min(lim, thr) + 1):
+            for e2 in range(min(lim, thr) + 1):
+                if 2 * d + ((d + e1 + e2) >> 1) == blim:
+                    found.append((d, e1, e2))
+    return found
+
+
+def paint_boundary(rng, header, recon, source, candidate):
+    """Luma lines on vertical edges at the chosen candidate's blimit, and blocks far from the source.
+
+    The superblock is flat, recon equal to source, and only luma vertical
+    edges are filtered, so every filtered line adds the same error in every
+    candidate. Lines exactly at the candidate's BLIM are filtered by it and by
+    every higher level, lines a little above it only by the higher levels, so
+    the candidate with the lowest level wins luma by the lines it leaves
+    alone. One block of each plane then differs from its source by 512 or
+    more, in a place that no filter changes.
+    """
+    levels = model.candidate_levels(header, candidate)
+    lim, blim, thr = model.thresholds(levels.own[0], header.sharpness)
+    exact = boundary_lines(blim, lim, thr)
+    above = [(d, e1, e2) for d, e1, e2 in boundary_lines(blim + 4 * rng.randint(2, 6), lim, thr)]
+    base = recon[model.LUMA].get(0, 0)
+    for i in range(14):
+        for j in range(2, 16, 2):
+            choices = exact if j % 4 == 2 else above
+            for r in range(4):
+                d, e1, e2 = rng.choice(choices)
+                sign = 1 if base + d + 8 < model.SAMPLE_MAX and (base < d + 8 or rng.random() < 0.5) else -1
+                y, x = 4 * i + r, 4 * j
+                p0 = base
+                q0 = base + sign * d
+                values = {x - 2: p0 - sign * e1, x - 1: p0, x: q0, x + 1: q0 + sign * e2}
+                for column, value in values.items():
+                    recon[model.LUMA].set(y, column, value)
+                    source[model.LUMA].set(y, column, value)
+    for plane, (i, j) in ((model.LUMA, (15, 5)), (model.CB, (7, 3)), (model.CR, (6, 6))):
+        for r in range(4):
+            for c in range(4):
+                value = source[plane].get(4 * i + r, 4 * j + c)
+                recon[plane].set(4 * i + r, 4 * j + c, model.SAMPLE_MAX if value < 512 else 0)
 
 
 def poison_unused(rng, header, recon, source):
@@ -453,7 +503,16 @@ def case_levels(rng):
         left_levels=(30, 30, 30, 30), above_levels=(30, 30, 30, 30), sharpness=0,
         blocks=random_layout(rng, skip_rate=0.1),
     )
-    return [first, cb_off, cr_off, luma_off]
+    # luma lines at candidate 3's blimit, which wins luma with the lowest level
+    flat = Artefacts(amplitudes=(0,), weights=(1,), noise=(0,))
+    boundary = Spec(
+        base=(21, 0, 0, 0), deltas=[(0, 0, 0, 0), (2, 0, 0, 0), (4, 0, 0, 0), (-4, 0, 0, 0), (6, 0, 0, 0), (8, 0, 0, 0)],
+        left_levels=(21, 0, 0, 0), above_levels=(0, 0, 0, 0), sharpness=0,
+        blocks=uniform_layout(4, 4, 4, skip=0, inter=0), left_blocks=uniform_layout(4, 4, 4, skip=0, inter=0),
+        above_blocks=uniform_layout(4, 4, 4, skip=0, inter=0),
+        smooth=0.0, edges=0, textures=0, noise=0.0, artefacts=flat, boundary=3,
+    )
+    return [first, cb_off, cr_off, luma_off, boundary]
 
 
 def case_borders(rng):
@@ -530,7 +589,7 @@ CASES = (
 )
 
 # winners the levels case is built for, one tuple (luma, Cb, Cr) a superblock
-LEVELS_WINNERS = [(1, 3, 4), (2, 0, 4), (0, 3, 0), (0, 0, 0)]
+LEVELS_WINNERS = [(1, 3, 4), (2, 0, 4), (0, 3, 0), (0, 0, 0), (3, 0, 0)]
 
 # lengths and decisions each plane must reach in the lengths case
 REQUIRED = {
@@ -560,8 +619,19 @@ def ignored_bits():
     deltas = [delta_spare] * 4
     if model.NUM_LANES <= 6:
         deltas[3] = (1 << 64) - 1
-    records = sum(0xC000 << (16 * n) for n in range(4))
-    return [beat0, level_spare] + deltas + [records] * 72
+    words = []
+    for word in range(72):
+        mask = 0
+        for n in range(4):
+            unit = 4 * word + n
+            if unit < 256:
+                chroma_unused = (unit // 16) % 2 == 1 or unit % 2 == 1
+            else:
+                chroma_unused = unit % 2 == 1
+            # chroma transform sizes of a unit that no chroma block reads
+            mask |= (0xC000 | (0x3C0 if chroma_unused else 0)) << (16 * n)
+        words.append(mask)
+    return [beat0, level_spare] + deltas + words
 
 
 def scramble(rng, beats):
@@ -627,8 +697,11 @@ def main():
             chosen = [result.winners for result in results]
             if chosen != LEVELS_WINNERS:
                 failures.append(f"levels: winners {chosen}, set up for {LEVELS_WINNERS}")
-            if len({tuple(sums) for sums in results[-1].sums}) != 1:
-                failures.append("levels: the last superblock's sums differ between candidates")
+            if len({tuple(sums) for sums in results[3].sums}) != 1:
+                failures.append("levels: the luma-off superblock's sums differ between candidates")
+            boundary = results[4].sums
+            if not all(boundary[3][0] < sums[0] for n, sums in enumerate(boundary) if n != 3):
+                failures.append("levels: candidate 3 does not win luma alone in the boundary superblock")
         if name == "lengths":
             missing = missing_decisions(statistics)
             if missing:

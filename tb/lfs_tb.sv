@@ -599,7 +599,8 @@ module lfs_tb;
         accept_mi();
       end
       sample_result();
-      if (core_quiet && core_releasing && cycle == core_release_mark + 2) begin
+      // In test mode the synchronizer is bypassed, so the outputs may rise right after the release.
+      if (core_quiet && core_releasing && (cycle == core_release_mark + 2 || test_mode)) begin
         core_quiet = 1'b0;
       end
     end
@@ -1038,10 +1039,17 @@ module lfs_tb;
       fail("mi_order: stream activity before the loads were released");
     end
     rs_limit = 2 * RS_BEATS;
-    wait (expected_position >= 4);
+    res_limit = 2;
+    wait (expected_position >= 2);
 
     // Late: mode info follows each complete load
+    // Superblock 1's result waits in the FIFO while superblock 2 runs, so
+    // superblock 3's load starts from a sequencer whose room was full.
     for (int sb = 2; sb < 4; sb++) begin
+      if (sb == 3) begin
+        wait_cycles(2400);
+        res_limit = NO_LIMIT;
+      end
       rs_limit = (sb + 1) * RS_BEATS;
       wait (rs_accepted >= (sb + 1) * RS_BEATS);
       wait_cycles(100);
@@ -1056,6 +1064,10 @@ module lfs_tb;
   task automatic run_core_reset();
     longint mark;
     int copy_start;
+    int pulse_offset;
+    if (!$value$plusargs("pulse_offset=%d", pulse_offset)) begin
+      pulse_offset = 1601;
+    end
     require_superblocks(4);
     for (int sb = 0; sb < 4; sb++) begin
       plan_rs(sb, 0, RS_BEATS);
@@ -1133,6 +1145,47 @@ module lfs_tb;
     check_counter(1'b0);
     check_counter(1'b1);
     check_errors();
+    closing_checks();
+
+    core_reset_pulse(0, 1, pulse_offset);
+    core_reset_pulse(2, 3, pulse_offset + 1);
+  endtask
+
+  // A reset of one clock edge in test mode, while the horizontal pass writes
+  // back and measures blocks, must leave nothing behind in the next result.
+  // The error unit's stages are one or two cycles apart in the four-cycle
+  // frame, so two pulses one cycle apart are needed to hit each of them.
+  task automatic core_reset_pulse(input int lost, input int kept, input int offset);
+    int rs_restart;
+    int mi_restart;
+    longint start;
+    watchdog_limit = cycle + 12000;
+    plan_rs(lost, 0, RS_BEATS);
+    plan_mi(lost, 0, MI_BEATS, 1'b1);
+    rs_restart = rs_plan_length;
+    mi_restart = mi_plan_length;
+    plan_rs(kept, 0, RS_BEATS);
+    plan_mi(kept, 0, MI_BEATS, 1'b1);
+    expect_result(kept);
+
+    wait (rs_position > rs_restart - RS_BEATS);
+    start = current_first_cycle;
+    wait (cycle >= start + offset - 4);
+    @(negedge clk);
+    test_mode = 1'b1;
+    wait (cycle >= start + offset);
+    if (expected_position != expected_length - 2) begin
+      fail("core_reset: a result appeared before the reset pulse");
+    end
+    rs_jump = rs_restart;
+    mi_jump = mi_restart;
+    core_reset_assert();
+    @(posedge clk);
+    core_reset_release();
+    $display("core_reset: reset pulse of one clock edge in test mode, %0d cycles after the first beat", cycle - start);
+    wait_cycles(4);
+    @(negedge clk);
+    test_mode = 1'b0;
     closing_checks();
   endtask
 
@@ -1242,8 +1295,9 @@ module lfs_tb;
     check_counter(1'b1);
 
     // No load starts under HOLD
+    // Superblock 1's mode info is held back until its load is complete, so
+    // its levels must come from its own header after a held start.
     rs_limit = NO_LIMIT;
-    mi_limit = NO_LIMIT;
     wait_cycles(300);
     held_count = rs_accepted;
     wait_cycles(300);
@@ -1255,6 +1309,12 @@ module lfs_tb;
     end
     check_counter(1'b0);
     apb_write(ADDR_CTRL, 32'h0, 1'b0);
+    wait (rs_accepted >= 2 * RS_BEATS);
+    wait_cycles(60);
+    if (expected_position != 2) begin
+      fail("apb: superblock 1 gave a result before its mode info");
+    end
+    mi_limit = NO_LIMIT;
 
     // CLEAR_ERRORS during traffic
     apb_write(ADDR_CTRL, CTRL_CLEAR_ERRORS, 1'b0);

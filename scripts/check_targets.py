@@ -1,0 +1,153 @@
+#!/usr/bin/env python3
+"""Targets of the specification that sign-off does not measure.
+
+Reads the figure files that check_targets.tcl writes for each level's
+database, and the IR figures of each level's sign-off report. Every item
+prints PASS or FAIL, and an item whose input is missing fails.
+"""
+
+import argparse
+import json
+import re
+import sys
+
+SLVT_SHARE_MAX = 0.32
+LANE_UTILIZATION = 0.53
+# The specification gives no tolerance for "near 53%"; its first placement
+# (58%) is called near, so six points either way are taken here.
+LANE_UTILIZATION_TOLERANCE = 0.06
+LANE_ASPECT = (0.9, 1.1)
+TOP_ASPECT = 1.5
+TOP_ASPECT_TOLERANCE = 0.01
+CHANNEL_MAX_UM = 12.0
+TOP_SIGNAL_LAYER = {"lane": 6, "top": 7}
+POWER_ONLY_LAYERS = ("M8", "M9")
+IR_TOTAL_MAX_PCT = 3.0
+
+
+class Judge:
+    def __init__(self):
+        self.failures = 0
+
+    def item(self, name, passed, text):
+        print(f"{'PASS' if passed else 'FAIL'}  {name}: {text}")
+        if not passed:
+            self.failures += 1
+
+
+def read_figures(path):
+    figures = {"macro": [], "pin_layer": [], "signal_layer": [], "special_layer": []}
+    with open(path) as handle:
+        for line in handle:
+            key, _, value = line.strip().partition(" ")
+            if key in figures:
+                figures[key].append(value.split())
+            elif key:
+                figures[key] = value
+    for key in ("die_width_um", "die_height_um", "core_area_um2", "logic_cells", "slvt_cells",
+                "cell_area_um2", "macro_area_um2", "routed_signal_nets"):
+        if key not in figures:
+            raise ValueError(f"{path} has no {key}")
+        figures[key] = float(figures[key])
+    return figures
+
+
+def layer_number(name):
+    match = re.fullmatch(r"M(\d+)", name)
+    return int(match.group(1)) if match else None
+
+
+def check_level(judge, level, figures):
+    share = figures["slvt_cells"] / figures["logic_cells"] if figures["logic_cells"] else 1.0
+    judge.item(f"{level}/slvt_share", figures["logic_cells"] > 0 and share <= SLVT_SHARE_MAX,
+               f"{share:.1%} of {figures['logic_cells']:.0f} cells are SLVT (at most {SLVT_SHARE_MAX:.0%})")
+
+    aspect = figures["die_width_um"] / figures["die_height_um"]
+    if level == "lane":
+        utilization = (figures["cell_area_um2"] + figures["macro_area_um2"]) / figures["core_area_um2"]
+        judge.item("lane/utilization", abs(utilization - LANE_UTILIZATION) <= LANE_UTILIZATION_TOLERANCE,
+                   f"{utilization:.1%} with the macros (plan {LANE_UTILIZATION:.0%}, "
+                   f"within {LANE_UTILIZATION_TOLERANCE:.0%})")
+        judge.item("lane/aspect", LANE_ASPECT[0] <= aspect <= LANE_ASPECT[1],
+                   f"{figures['die_width_um']:.3f} x {figures['die_height_um']:.3f} um, aspect {aspect:.3f}")
+    else:
+        error = abs(aspect / TOP_ASPECT - 1.0)
+        judge.item("top/aspect", error <= TOP_ASPECT_TOLERANCE,
+                   f"{figures['die_width_um']:.3f} x {figures['die_height_um']:.3f} um, "
+                   f"aspect {aspect:.4f} ({error:.2%} from 3:2)")
+        lanes = [m for m in figures["macro"] if m[1] == "lfs_lane"]
+        columns = sorted({(round(float(m[2]), 3), round(float(m[4]), 3)) for m in lanes})
+        gaps = [right[0] - left[1] for left, right in zip(columns, columns[1:])]
+        judge.item("top/channels", len(lanes) == 6 and len(columns) == 3 and all(0 < g <= CHANNEL_MAX_UM for g in gaps),
+                   f"{len(lanes)} lanes in {len(columns)} columns, channels "
+                   + ", ".join(f"{g:.3f}" for g in gaps) + f" um (at most {CHANNEL_MAX_UM})")
+
+    top_layer = TOP_SIGNAL_LAYER[level]
+    high_pins = [p for p in figures["pin_layer"] if p[1] not in ("POWER", "GROUND")
+                 and (layer_number(p[0]) or 99) > top_layer]
+    judge.item(f"{level}/pin_layers", not high_pins,
+               f"signal pins above M{top_layer}: {high_pins or 'none'}")
+    power_only = [s for s in figures["special_layer"] if s[0] in POWER_ONLY_LAYERS and s[1] not in ("POWER", "GROUND")]
+    signal_high = [s for s in figures["signal_layer"] if (layer_number(s[0]) or 99) > top_layer]
+    if figures["routed_signal_nets"] == 0:
+        judge.item(f"{level}/routing_layers", False,
+                   f"{figures['database']} has no routed signal net, so its routing layers can't be checked")
+    else:
+        judge.item(f"{level}/routing_layers", not signal_high and not power_only,
+                   f"{figures['routed_signal_nets']:.0f} routed nets, wires above M{top_layer}: "
+                   f"{signal_high or 'none'}, signal special wires on M8 or M9: {power_only or 'none'}")
+
+
+def ir_by_rail(path):
+    with open(path) as handle:
+        report = json.load(handle)
+    check = report.get("checks", {}).get("ir")
+    if not check or check.get("status") in (None, "not run"):
+        raise ValueError(f"{path} has no ir check")
+    rails = {}
+    for item in check.get("items", []):
+        match = re.search(r"([\d.]+)\s*%", item.get("text", ""))
+        if match:
+            rails[item["name"].split("/")[-1]] = float(match.group(1))
+    if not rails:
+        figure = report.get("figures", {}).get("ir_drop_pct")
+        if figure is None:
+            raise ValueError(f"{path} has no figure ir_drop_pct")
+        rails = {"VDD": float(figure), "VSS": float(figure)}
+    return rails
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--lane", required=True, help="figures of the lane's database")
+    parser.add_argument("--top", required=True, help="figures of the top's database")
+    parser.add_argument("--lane-report", required=True, help="the lane's sign-off report.json")
+    parser.add_argument("--top-report", required=True, help="the top's sign-off report.json")
+    arguments = parser.parse_args()
+
+    judge = Judge()
+    for level, path in (("lane", arguments.lane), ("top", arguments.top)):
+        try:
+            check_level(judge, level, read_figures(path))
+        except (OSError, ValueError) as error:
+            judge.item(f"{level}/figures", False, str(error))
+
+    try:
+        lane = ir_by_rail(arguments.lane_report)
+        top = ir_by_rail(arguments.top_report)
+        for rail in sorted(set(lane) | set(top)):
+            if rail not in lane or rail not in top:
+                judge.item(f"ir/{rail}", False, f"rail {rail} is missing from one level's report")
+                continue
+            total = lane[rail] + top[rail]
+            judge.item(f"ir/{rail}", total <= IR_TOTAL_MAX_PCT,
+                       f"lane {lane[rail]:.2f}% + top {top[rail]:.2f}% = {total:.2f}% (at most {IR_TOTAL_MAX_PCT}%)")
+    except (OSError, ValueError, json.JSONDecodeError) as error:
+        judge.item("ir", False, str(error))
+
+    print(f"targets: {judge.failures} failed")
+    return 1 if judge.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
