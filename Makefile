@@ -109,9 +109,9 @@ $(LANE_DIR)/5_route.odb $(LANE_DIR)/5_route.def &: $(LANE_DIR)/4_cts.odb $(LANE_
 	@cat $(LANE_DIR)/reports/5_route.txt
 
 # The GDS is streamed by KLayout from the routed DEF, with the kit's cell
-# layouts and the layer map of the platform's technology file, whose LEF
-# paths count from the DEF's folder. The SRAM macros have no layout in the
-# kit and stay empty cells, which the streaming allows by name alone.
+# layouts and the layer map of the platform's technology file. The SRAM
+# macros have no layout in the kit and stay empty cells. KLayout only warns
+# where it drops a via, so the log is searched for that too.
 KLAYOUT ?= klayout
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 LANE_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -119,16 +119,12 @@ LANE_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,fakeram_256x128 fakeram7_256x32,$(KIT_DIR)/lef/$(macro).lef)
 LANE_CELL_GDS = $(foreach flavour,L R,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-$(LANE_DIR)/lfs_lane.lyt: $(LANE_DIR)/5_route.def
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
-	  --output $@ --reference-dir $(LANE_DIR) --lef-files $(LANE_LEFS)
-
-$(LANE_DIR)/lfs_lane.gds: $(LANE_DIR)/5_route.def $(LANE_DIR)/lfs_lane.lyt
-	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=lfs_lane -rd in_def=$(LANE_DIR)/5_route.def \
-	  -rd in_files="$(LANE_CELL_GDS)" -rd seal_file= -rd out_file=$@ \
-	  -rd tech_file=$(LANE_DIR)/lfs_lane.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(LANE_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(LANE_DIR)/logs/6_gds.log; exit 1; }
-	@! grep -E '\[ERROR\]|^ERROR|Warning.*(VIA|via)' $(LANE_DIR)/logs/6_gds.log
+$(LANE_DIR)/lfs_lane.gds: $(LANE_DIR)/5_route.def flow/lane/stream.py
+	$(KLAYOUT) -zz -rd tech=$(KIT_DIR)/KLayout/asap7.lyt -rd lefs="$(LANE_LEFS)" -rd def_file=$< \
+	  -rd cells="$(LANE_CELL_GDS)" -rd top=lfs_lane -rd black_boxes='fakeram.*' -rd out=$@ \
+	  -r flow/lane/stream.py > $(LANE_DIR)/logs/6_gds.log 2>&1 || { tail -5 $(LANE_DIR)/logs/6_gds.log; exit 1; }
+	@! grep -i 'warning.*via' $(LANE_DIR)/logs/6_gds.log
+	@tail -1 $(LANE_DIR)/logs/6_gds.log
 
 # Picture of the routed lane, drawn by OpenROAD from the DEF
 lane-route-image: $(LANE_DIR)/lfs_lane_routed.png

@@ -41,3 +41,26 @@ ci-early: ci-flow
 ci: model-check
 	$(MAKE) -j 3 ci-function-top ci-function-lane ci-early
 	@echo "CI: model, function, flow, equivalence, floorplan and early sign-off checks passed"
+
+# Sign-off of every level from a clean checkout
+# The lane is signed off first, because the top's 'levels' check reads the
+# lane's own run. The project's own checks follow, each with its negative
+# test. Every step runs even when an earlier one fails, and the target fails
+# if any did.
+.PHONY: signoff signoff-lane signoff-top own-checks
+SIGNOFF_DIR := $(BUILD)/signoff
+
+signoff:
+	status=0; \
+	$(MAKE) signoff-lane || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+signoff-lane: lane-gds lane-abstract
+	$(SIGNOFF) run signoff/lfs_lane.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/lfs_lane
+
+signoff-top: top-gds
+	$(SIGNOFF) run signoff/lfs_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/lfs_top
+
+own-checks: reset-x reset-x-negative scan-shift scan-shift-negative targets targets-negative flat-timing flat-timing-negative

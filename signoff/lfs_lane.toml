@@ -3,7 +3,8 @@ design = "designs/lfs_lane.json"
 
 [files]
 synth = "build/synth/lfs_lane/lfs_lane.v"
-def = "build/lane/3_place.def"
+def = "build/lane/5_route.def"
+gds = "build/lane/lfs_lane.gds"
 
 [[mode]]
 name = "func"
@@ -33,3 +34,16 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
+
+# Scan is put in by the layout: every flop is swapped for its scan twin
+# after the floorplan and the chains are stitched after the first placement.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow, after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "no cell of the lane reads test_mode; the port is kept so that every lane has the top's test pins"

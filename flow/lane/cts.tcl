@@ -1,9 +1,4 @@
 # Lane clock tree, repair at both corners and detailed placement
-# The tree is built on the registers and clock gates alone. The SRAM clock
-# pins are then fed from the tree about 50 ps ahead of the registers, each
-# through a buffer of its own, because the macros' views ask 50 ps of hold
-# at every corner and a flop's clock to output at FF gives less. From here
-# on the ports are timed against the mean arrival of the built tree.
 
 source flow/lane/corners.tcl
 read_db $::env(LANE_DIR)/3_place.odb
@@ -16,7 +11,23 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(LANE_DIR)/reports
 
+# Net names
+# The scan enable tree names each buffer and its output net alike. A
+# Verilog reader refuses a wire and an instance of one name, and a SPEF
+# node of such a net is read as the buffer's pin, so the net is renamed.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "cts: $renamed nets renamed apart from their drivers"
+
 # SRAM clock pins off the tree
+# The macros' views ask 50 ps of hold at every corner, more than a flop's
+# clock to output gives at FF. Their clock pins are kept off the tree and
+# later fed from it about 50 ps ahead of the registers.
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

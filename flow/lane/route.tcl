@@ -19,12 +19,12 @@ global_route -congestion_report_file $reports/5_route_congestion.rpt
 estimate_parasitics -global_routing
 
 # Repair on the global routes
+global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
-global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -global_routing
 
