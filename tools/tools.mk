@@ -75,7 +75,9 @@ LANE_LAYOUT_ALLOW = STA-1140,STA-1122,STA-1556,DRT-9890
 # name the corner in their own reports.
 # DRT-9890: the technology LEF's density rules on M5 and the pad layer are not the
 # router's to hold. Density goes to the sign-off deck.
-TOP_BACKEND_ALLOW = $(TOP_LAYOUT_ALLOW),STA-1122,STA-9764:apb_pwdata,STA-9735,STA-1556,DRT-9890
+# ANT-9700: the kit has no antenna rules, so the antenna count that repair on routed
+# wires makes has nothing to find.
+TOP_BACKEND_ALLOW = $(TOP_LAYOUT_ALLOW),STA-1122,STA-9764:apb_pwdata,STA-9735,STA-1556,DRT-9890,ANT-9700
 
 # The project's own checks (mk/checks.mk)
 # Four-state simulation of a bench from a file list, pinned to TOOL_THREADS:
