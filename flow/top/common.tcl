@@ -20,9 +20,9 @@ set dont_use_cells [concat $kit_dont_use {SDF* ICG*}]
 
 # Placement repairs setup in the functional mode, with scan_en held as sign-off holds it.
 # Shift paths need hold repair, which comes once the clock tree is built.
-proc read_constraints {} {
+proc read_constraints {{mode func}} {
   global kit_wire_rc dont_use_cells
-  set ::env(SIGNOFF_MODE) func
+  set ::env(SIGNOFF_MODE) $mode
   read_sdc $::env(TOP_SDC)
   source $kit_wire_rc
   # The kit's table gives M8 and M9 no resistance, which stops power analysis.
@@ -35,6 +35,36 @@ proc load_stage {name} {
   global liberty_files build_dir
   foreach file $liberty_files {
     read_liberty $file
+  }
+  read_db $build_dir/$name.odb
+  read_constraints
+}
+
+# From the clock tree on, a stage loads the slow corner for setup and both corners for hold.
+# The macros have a typical view only, which serves both corners. A library name may be read
+# only once, so the fast corner reads a copy under a name of its own.
+proc fast_macro_view {file} {
+  global build_dir
+  file mkdir $build_dir/views
+  set copy $build_dir/views/[file rootname [file tail $file]]_FF.lib
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  regsub {library\s*\(\s*([A-Za-z0-9_]+)\s*\)} $text {library(\1_FF)} text
+  set channel [open $copy w]
+  puts -nonewline $channel $text
+  close $channel
+  return $copy
+}
+
+proc load_stage_corners {name} {
+  global kit_slow_libs kit_fast_libs kit_macro_libs build_dir
+  define_corners SS FF
+  foreach file [concat $kit_slow_libs $kit_macro_libs [list $::env(TOP_LANE_LIB)]] {
+    read_liberty -corner SS $file
+  }
+  foreach file [concat $kit_fast_libs [lmap macro $kit_macro_libs {fast_macro_view $macro}] [list $::env(TOP_LANE_LIB_FAST)]] {
+    read_liberty -corner FF $file
   }
   read_db $build_dir/$name.odb
   read_constraints

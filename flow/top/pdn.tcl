@@ -27,7 +27,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 1.0
+# M7 pairs stand every 5.4 um, because at 10.8 um the static drop in the middle of the spine
+# came out about a third higher.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $bump_strap_width -spacing $mesh_spacing \
   -pitch $bump_pitch -offset $mesh_offset_y -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -spacing $mesh_spacing \

@@ -21,7 +21,18 @@ set max_routing_layer M7
 set top_supply_layer M9
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5}
+set routing_adjustment 0.25
 
 # placement
 set placement_density 0.60
 set tap_distance 25
+
+# clock tree
+# The mode-info macros' views are typical only, with a flat 50 ps hold, so their clock pins
+# are tapped that much ahead of the registers' mean arrival at SS.
+set cts_max_skew 30
+set cts_max_slew 60
+set ram_clock_lead 50
+
+# repair
+set hold_margin 5

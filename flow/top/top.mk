@@ -1,16 +1,28 @@
-# lfs_top layout through placement, its picture and the floorplan check
+# lfs_top layout, its pictures and the floorplan check
 
-.PHONY: top-floorplan top-gpl top-place top-image lane-image floorplan-check floorplan-check-negative top-bump-sources
+.PHONY: top-floorplan top-gpl top-place top-cts top-route top-gds top-image top-constrained-negative lane-image floorplan-check floorplan-check-negative top-bump-sources
 
 TOP_DIR := $(BUILD)/top
 TOP_SDC := constraints/lfs_top.sdc
-TOP_LANE_LEF ?= $(LANE_DIR)/lfs_lane.lef
+# Once the lane is routed, the top takes a lane abstract of its own that leaves the pins open.
+# Before that, the lane's own LEF serves placement.
+TOP_LANE_LEF ?= $(if $(wildcard $(LANE_DIR)/5_route.odb),$(TOP_DIR)/lfs_lane.lef,$(LANE_DIR)/lfs_lane.lef)
 TOP_LANE_LIB ?= $(LANE_DIR)/lfs_lane_SS.lib
-export TOP_DIR TOP_NETLIST TOP_SDC TOP_LANE_LEF TOP_LANE_LIB TOOL_THREADS
+TOP_LANE_LIB_FAST ?= $(LANE_DIR)/lfs_lane_FF.lib
+export TOP_DIR TOP_NETLIST TOP_SDC TOP_LANE_LEF TOP_LANE_LIB TOP_LANE_LIB_FAST TOOL_THREADS
 
 top-floorplan: $(TOP_DIR)/tapcell.odb
 top-gpl: $(TOP_DIR)/scan_stitch.odb
 top-place: $(TOP_DIR)/detail_place.odb
+top-cts: $(TOP_DIR)/cts.odb
+top-route: $(TOP_DIR)/route.odb
+top-gds: $(TOP_DIR)/lfs_top.gds
+
+# Lane abstract for routing
+$(TOP_DIR)/lfs_lane.lef: $(LANE_DIR)/5_route.odb flow/top/lane_abstract.tcl flow/top/pin_shapes.py
+	@mkdir -p $(TOP_DIR)/logs
+	LANE_EDGE_LEF=$(TOP_DIR)/lfs_lane_edge.lef $(LAYOUT) -log $(TOP_DIR)/logs/lane_abstract.log flow/top/lane_abstract.tcl > /dev/null
+	python3 flow/top/pin_shapes.py $(TOP_DIR)/lfs_lane_edge.lef $@
 
 # Stages
 # Each stage reads the database of the stage before it and writes its own.
@@ -21,6 +33,7 @@ $(TOP_DIR)/%.sha256: flow/top/%.tcl FORCE
 	$(content_stamp)
 
 $(TOP_DIR)/pdn.sha256: flow/top/bumps.tcl
+$(TOP_DIR)/cts.sha256 $(TOP_DIR)/route.sha256: flow/top/clock_taps.tcl $(TOP_LANE_LIB_FAST)
 
 # A stage fails on its own end checks, and on anything dropped or guessed but the codes
 # allowed for the top.
@@ -32,6 +45,10 @@ define top_stage
 $(TOP_DIR)/$(2).odb: $(TOP_DIR)/$(1).odb $(TOP_DIR)/inputs.sha256 $(TOP_DIR)/$(2).sha256
 	$$(call LAYOUT_STAGE,flow/top/$(2).tcl,$(TOP_DIR)/logs/$(2).log,$(3),$$(TOP_LAYOUT_ALLOW)) > /dev/null
 endef
+define top_backend_stage
+$(TOP_DIR)/$(2).odb: $(TOP_DIR)/$(1).odb $(TOP_DIR)/inputs.sha256 $(TOP_DIR)/$(2).sha256
+	$$(call LAYOUT_STAGE,flow/top/$(2).tcl,$(TOP_DIR)/logs/$(2).log,$(3),$$(TOP_BACKEND_ALLOW)) > /dev/null
+endef
 $(eval $(call top_stage,floorplan,pins,clocked))
 $(eval $(call top_stage,pins,pdn,clocked))
 $(eval $(call top_stage,pdn,tapcell,clocked))
@@ -40,14 +57,48 @@ $(eval $(call top_stage,scan_swap,global_place,clocked))
 $(eval $(call top_stage,global_place,scan_stitch,clocked timed))
 $(eval $(call top_stage,scan_stitch,repair,clocked timed))
 $(eval $(call top_stage,repair,detail_place,placement power_grid clocked timed))
+$(eval $(call top_backend_stage,detail_place,cts,placement power_grid clocked))
+$(eval $(call top_backend_stage,cts,route,placement power_grid clocked routed route_violations))
 
 $(TOP_DIR)/placed.def: $(TOP_DIR)/detail_place.odb
 	@test -s $@
 
+$(TOP_DIR)/cts.def: $(TOP_DIR)/cts.odb
+	@test -s $@
+
+# Negative test of the stages' own check on constraints
+top-constrained-negative: $(TOP_DIR)/cts.odb
+	$(LAYOUT) -log $(TOP_DIR)/logs/constrained_negative.log flow/top/constrained_negative.tcl > /dev/null
+	@grep -h 'as expected' $(TOP_DIR)/logs/constrained_negative.log
+
+$(TOP_DIR)/route.def: $(TOP_DIR)/route.odb
+	@test -s $@
+
+# GDS
+# KLayout streams the routed DEF with the kit's cells and merges the lanes' own GDS. The
+# mode-info macros have no layout in the kit and stay empty.
+TOP_LANE_GDS ?= $(LANE_DIR)/lfs_lane.gds
+TOP_KIT_DIR := $(FLOW_HOME)/platforms/asap7
+TOP_STREAM_LEFS = $(TOP_KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L R,$(TOP_KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(TOP_KIT_DIR)/lef/fakeram7_128x64.lef $(abspath $(TOP_LANE_LEF))
+TOP_CELL_GDS = $(foreach flavour,L R,$(TOP_KIT_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(TOP_DIR)/lfs_top.gds: $(TOP_DIR)/route.def $(TOP_LANE_GDS) $(TOP_LANE_LEF) flow/top/stream.py
+	$(KLAYOUT) -zz -rd tech=$(TOP_KIT_DIR)/KLayout/asap7.lyt -rd lefs="$(TOP_STREAM_LEFS)" \
+	  -rd def_file=$< -rd cells="$(TOP_CELL_GDS)" -rd blocks="$(TOP_LANE_GDS)" \
+	  -rd top=lfs_top -rd allow_empty='fakeram.*' -rd out=$@ \
+	  -r flow/top/stream.py > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
+	@! grep -i 'warning.*via' $(TOP_DIR)/logs/gds.log
+
 # Bump sites as power sources for the sign-off configuration
+# A bump pad sits on its strap over the pad's whole length, so each site feeds the strap at
+# points 2 um apart along it.
 top-bump-sources: $(TOP_DIR)/pdn.odb
-	@for net in VDD VSS; do \
-	  awk -v net=$$net '$$1 == net { list = list (list == "" ? "" : ", ") sprintf("[\"%s\", %s, %s]", $$2, $$3, $$4) } \
+	@pad=$$(awk '$$2 == "bump_pad_size" { print $$3 }' flow/top/bumps.tcl); \
+	for net in VDD VSS; do \
+	  awk -v net=$$net -v pad=$$pad '$$1 == net { for (d = -pad / 2; d <= pad / 2 + 1e-6; d += 2) \
+	      list = list (list == "" ? "" : ", ") sprintf("[\"%s\", %s, %.3f]", $$2, $$3, $$4 + d) } \
 	    END { printf("sources.%s = [%s]\n", net, list) }' $(TOP_DIR)/bump_sites.txt; \
 	done
 
@@ -60,7 +111,10 @@ LANE_PLACED_DEF ?= $(LANE_DIR)/3_place.def
 top-image: $(TOP_DIR)/lfs_top.png
 lane-image: $(TOP_DIR)/lfs_lane.png
 
-$(TOP_DIR)/lfs_top.png: $(TOP_DIR)/placed.def $(TOP_LANE_LEF) flow/top/image.tcl
+# The top's picture shows the routed layout once there is one, else the placed one.
+TOP_IMAGE_DEF = $(if $(wildcard $(TOP_DIR)/route.def),$(TOP_DIR)/route.def,$(TOP_DIR)/placed.def)
+
+$(TOP_DIR)/lfs_top.png: $(TOP_IMAGE_DEF) $(TOP_LANE_LEF) flow/top/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_LEFS="$(TOP_LANE_LEF)" IMAGE_PNG=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_DENSITY=1 \
 	  $(OPENROAD) -no_splash -exit -threads $(TOOL_THREADS) flow/top/image.tcl > $(TOP_DIR)/logs/image.log 2>&1
 	@test -s $@
