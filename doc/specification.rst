@@ -414,6 +414,33 @@ sides, nearest the error unit. The 256x32 macros stand beside their 256x128
 partners, and every macro's pin edge faces a channel. The pipes, windows and
 error unit fill the band along the north edge, where all signal pins lie.
 
+RTL freeze and outlines
+-----------------------
+
+The RTL is frozen at commit 20ccc45, the last RTL change (the sequencer's
+empty step between the passes and its stream restart at every superblock).
+No report, review or test since has called for another RTL change. A later
+RTL change needs a reason from a report, a review or a failing test.
+
+The outlines are derived from the routed lane's sign-off figures. The lane's
+cells, taps and macros cover 12,562 um2 (5,442 um2 of cells, 7,022 um2 of
+macros and the taps), which at the plan's 53% utilization would need
+23,700 um2, for example 158.4 x 149.6 um. The lane was closed on the smaller
+outline of its first placement instead, 150.012 x 142.560 um (21,386 um2),
+at 58.7% utilization. It met setup, hold, routing and IR drop there with
+margin, so we keep it, and the difference from 53% stays listed as a miss.
+The top's outline follows from the lanes, the channels and the spine:
+
+=========  ======================  ===========  =============
+level      outline (um)            area (um2)   utilization
+=========  ======================  ===========  =============
+lane       150.012 x 142.560       21,386       58.7%
+top        494.1 x 329.4 (3:2)     162,757      lanes, channels and spine
+=========  ======================  ===========  =============
+
+These die areas can join the limits as goals (``die_area_um2`` at most
+21,400 for the lane and 162,800 for the top).
+
 Power grid
 ----------
 
