@@ -5,8 +5,8 @@ The plan was reviewed once before design work, by reviewers who had only the
 requirements and the plan and who worked concrete cases through it. Each
 finding below was shown with a failing case, and the plan was changed before
 the RTL was written. The last column names the bench run (``+test=NAME``) or
-the flow run that covers the finding. A run that is marked as open has not yet
-been made.
+the flow run that covers the finding. R10 is covered by the kit-update ECO,
+which has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -62,8 +62,8 @@ been made.
      - medium
      - Base levels and sharpness travel in the mode-info header. No level
        comes from the APB domain.
-     - bench ``apb`` (every register accessed during a pass); crossings check
-       on the final netlist (open until the first routed sign-off)
+     - bench ``apb`` (every register accessed during a pass); the crossings
+       check of the top's sign-off (passed, runs record 06)
    * - R6
      - ``rst_n`` falls just before an edge with a beat pending. Handshake
        outputs reset synchronously still read 1, so a beat is taken and lost.
@@ -79,7 +79,7 @@ been made.
        never see the reset.
      - medium
      - The clock-gate wrapper opens the gate while its domain is in reset.
-     - four-state reset simulation (open until the first routed sign-off)
+     - four-state reset simulation ``make reset-x`` (passed, runs record 06)
    * - R8
      - Budgets taken from the clock pin leave ``rs_ready`` 65 to 250 ps short,
        and a clock pin in a channel gives a long, unbalanced trunk.
@@ -87,16 +87,16 @@ been made.
      - ``clk`` enters at the spine's west end. Port registers are balanced
        with the top's other registers, and the top's tree takes the lanes'
        insertion delay from their timing views.
-     - sign-off port skew and port budgets; the flat timing run across both
-       levels (open until the first routed sign-off)
+     - sign-off port skew and port budgets (18.2 ps at the top); ``make
+       flat-timing`` at SS and FF (passed, runs record 06)
    * - R9
      - With eight lanes a 4 x 2 array of near-square lanes makes the top 2:1,
        with 66 macros and 224,000 cells.
      - medium
      - Eight lanes only if the first synthesis gives under about 22,300 cells
        a lane, with the floorplan reviewed again.
-     - cell count of the first synthesis, recorded with the choice in the
-       specification
+     - cell count of the first synthesis (29,388 a lane), recorded with the
+       choice of six lanes in the specification (runs record 01)
    * - R10
      - The installed technology LEF states no capacitance, so raising it
        alone changes nothing that placement, the tree or repair read.
@@ -119,4 +119,6 @@ been made.
      - The SRAM clock pins are tapped about 50 ps early, or the hold buffers
        are counted in the lane's estimate. Figures resting on these views are
        marked as estimates.
-     - hold at FF in sign-off (open until the first routed sign-off)
+     - hold at FF in sign-off: the lane's worst hold is +8.3 ps with no
+       delay cell on an SRAM pin, and the SRAM clocks land 38 to 69 ps early
+       (runs record 04)

@@ -73,19 +73,19 @@ Beat k (0 to 479) writes word k of the luma banks when k < 256, and word
 k - 256 of the chroma banks otherwise. ``rs_first`` is 1 on beat 0 and 0 on the
 others. The words hold:
 
-============  ============================  =======================================================
-words         content                       word for block row i, block column j
-============  ============================  =======================================================
-luma 0-255    luma 64x64                    16 i + j (i, j = 0..15)
-chroma 0-63   Cb 32x32                      8 i + j (i, j = 0..7)
-chroma 64-127 Cr 32x32                      64 + 8 i + j
-chroma 128-159 luma left margin, x = -8..-1 128 + 2 i + j (i = 0..15, j = 0 for x = -8..-5, 1 for x = -4..-1)
-chroma 160-191 luma above margin, y = -8..-1 160 + 16 i + j (i = 0 for y = -8..-5, 1 for y = -4..-1; j = 0..15)
-chroma 192-199 Cb left margin, x = -4..-1   192 + i (i = 0..7)
-chroma 200-207 Cb above margin, y = -4..-1  200 + j (j = 0..7)
-chroma 208-215 Cr left margin               208 + i
-chroma 216-223 Cr above margin              216 + j
-============  ============================  =======================================================
+================  ===============================  ======================================================================
+words             content                          word for block row i, block column j
+================  ===============================  ======================================================================
+luma 0-255        luma 64x64                       16 i + j (i, j = 0..15)
+chroma 0-63       Cb 32x32                         8 i + j (i, j = 0..7)
+chroma 64-127     Cr 32x32                         64 + 8 i + j
+chroma 128-159    luma left margin, x = -8..-1     128 + 2 i + j (i = 0..15, j = 0 for x = -8..-5, 1 for x = -4..-1)
+chroma 160-191    luma above margin, y = -8..-1    160 + 16 i + j (i = 0 for y = -8..-5, 1 for y = -4..-1; j = 0..15)
+chroma 192-199    Cb left margin, x = -4..-1       192 + i (i = 0..7)
+chroma 200-207    Cb above margin, y = -4..-1      200 + j (j = 0..7)
+chroma 208-215    Cr left margin                   208 + i
+chroma 216-223    Cr above margin                  216 + j
+================  ===============================  ======================================================================
 
 The left margins carry reconstruction of the superblock to the left. The above
 margins carry the superblock row above after its own deblocking at its chosen

@@ -209,24 +209,22 @@ The design has two levels. The lane ``lfs_lane`` is a hardened partition
 placed ``NUM_LANES`` times (``u_lane0`` to ``u_lane5``), and the top
 ``lfs_top`` holds the shared logic and the lanes.
 
-==================  ============  ==================================================================
-unit                module        function
-==================  ============  ==================================================================
-receiver            ``lfs_rx``    capture flops at the west pins, registered ``rs_ready``, skid
-                                  FIFO, beat counter, broadcast registers to the lanes
-mode-info store     ``lfs_mi``    two 128x64 macros used in turn, each with its header registers
-                                  and full flag
-edge decision       ``lfs_edge``  length of each edge segment from the records
-sequencer           ``lfs_seq``   phases, slot commands, candidate levels, start conditions
-winner selection    ``lfs_sel``   least sum per plane, result FIFO, result stream
-APB registers       ``lfs_apb``   registers in the ``apb_pclk`` domain and their crossings
-lane inputs         ``lane_in``   input registers of every lane port
-bank (x4)           ``lane_bank`` one 256x128 and one 256x32 macro, acting as one 256x160 bank
-block window (x2)   ``lane_window`` the blocks across the current edge, row and column views
-filter pipe (x2)    ``lane_filter`` masks, flatness, narrow and wide filters, output select
-error unit          ``lane_error`` differences, squares, adder tree, three accumulators
-lane control        ``lane_ctrl`` command decode, bank addresses, write-back and error timing
-==================  ============  ==================================================================
+==================  ================  ================================================================================================================
+unit                module            function
+==================  ================  ================================================================================================================
+receiver            ``lfs_rx``        capture flops at the west pins, registered ``rs_ready``, skid FIFO, beat counter, broadcast registers to the lanes
+mode-info store     ``lfs_mi``        two 128x64 macros used in turn, each with its header registers and full flag
+edge decision       ``lfs_edge``      length of each edge segment from the records
+sequencer           ``lfs_seq``       phases, slot commands, candidate levels, start conditions
+winner selection    ``lfs_sel``       least sum per plane, result FIFO, result stream
+APB registers       ``lfs_apb``       registers in the ``apb_pclk`` domain and their crossings
+lane inputs         ``lane_in``       input registers of every lane port
+bank (x4)           ``lane_bank``     one 256x128 and one 256x32 macro, acting as one 256x160 bank
+block window (x2)   ``lane_window``   the blocks across the current edge, row and column views
+filter pipe (x2)    ``lane_filter``   masks, flatness, narrow and wide filters, output select
+error unit          ``lane_error``    differences, squares, adder tree, three accumulators
+lane control        ``lane_ctrl``     command decode, bank addresses, write-back and error timing
+==================  ================  ================================================================================================================
 
 A lane holds the candidate's working copy and the source in four banks of
 4x4 blocks, each a 256x160 word store:

@@ -28,8 +28,8 @@ reset-x-negative:
 
 # Scan shift on the stitched, placed netlists of both levels
 SCAN_DIR := $(CHECKS_DIR)/scan
-SCAN_LANE_DB ?= $(LANE_DIR)/3_place.odb
-SCAN_TOP_DB ?= $(TOP_DIR)/detail_place.odb
+SCAN_LANE_DB ?= $(LANE_DIR)/5_route.odb
+SCAN_TOP_DB ?= $(TOP_DIR)/route.odb
 SCAN_LANE_RECORDS ?= $(LANE_DIR)/logs/2_gpl.log
 SCAN_TOP_RECORDS ?= $(TOP_DIR)/logs/scan_stitch.log
 
@@ -81,8 +81,8 @@ scan-shift-negative:
 
 # Targets that sign-off does not measure, from whatever databases exist
 TARGETS_DIR := $(CHECKS_DIR)/targets
-TARGETS_LANE_DB ?= $(LANE_DIR)/3_place.odb
-TARGETS_TOP_DB ?= $(TOP_DIR)/detail_place.odb
+TARGETS_LANE_DB ?= $(LANE_DIR)/5_route.odb
+TARGETS_TOP_DB ?= $(TOP_DIR)/route.odb
 TARGETS_LANE_REPORT ?= $(BUILD)/signoff/lfs_lane/report.json
 TARGETS_TOP_REPORT ?= $(BUILD)/signoff/lfs_top/report.json
 

@@ -23,10 +23,10 @@ bench:
 ci-function: ci-function-top ci-function-lane
 
 ci-function-top:
-	$(SIGNOFF) run signoff/lfs_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CI_DIR)/function_top
+	$(SIGNOFF) run signoff/lfs_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_top
 
 ci-function-lane:
-	$(SIGNOFF) run signoff/lfs_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CI_DIR)/function_lane
+	$(SIGNOFF) run signoff/lfs_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_lane
 
 # The lane's flow through placement, its proof against the RTL, the top's
 # placement on the lane's views, and the floorplan and scan check of both

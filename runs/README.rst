@@ -13,7 +13,13 @@ run   what                                 stage reached   WNS (ps)   TNS      h
 02    bench after the sequencer fix        simulation      n/a        n/a      n/a        n/a       n/a    12 of 12 runs
 03    lane placement                       detailed place  +28.6      0        +10.3      n/a       n/a    31,765 (58%)
 03    top placement                        detailed place  +143.8     0        n/a        n/a       n/a    about 18,900
+04    lane, first full sign-off            sign-off        +40.1      0        +8.3 FF    0         0      netlist ERROR
+04    lane, final full sign-off (PASS)     sign-off        +40.1      0        +8.3 FF    0         0      34,095 (58.7%)
+05    top, first routed (flow)             route           +16.3      0        +14.3 FF   0         n/a    18.7 mW
+05    top, second sign-off (no DRC)        sign-off        +11.0      0        +13.1 FF   0         n/a    IR 2.47%
+06    top, final sign-off (no DRC)         sign-off        +11.0      0        +13.1 FF   0         n/a    IR 4.45%
 ====  ===================================  ==============  =========  =======  =========  ========  =====  ===============
 
 Records: `first synthesis <01-first-synthesis.rst>`_, `first bench runs
-<02-first-bench-on-rtl.rst>`_, `first placement <03-first-placement.rst>`_.
+<02-first-bench-on-rtl.rst>`_, `first placement <03-first-placement.rst>`_, `lane sign-off <04-lane-signoff.rst>`_,
+`top back end <05-top-backend.rst>`_, `final sign-off and own checks <06-final-signoff.rst>`_.

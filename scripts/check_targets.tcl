@@ -72,9 +72,11 @@ foreach net [$block getNets] {
     continue
   }
   incr routed_nets
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL"} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && $layer ne ""} {
       dict incr signal_layers [$layer getName]
     }
   }
