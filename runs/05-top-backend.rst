@@ -49,7 +49,8 @@ which is about 3.3 hours, so it has not been run to the end. The first run
 was stopped after 78 windows of an earlier layout. Its markers were mostly
 of rules that stock blocks also break, but some were not: GCUT.AUX.1 (382),
 M4.S.3 (226), M4.W.5 (28), M2.A.1 (26), M5.W.5 (8) and V1.M2.EN.2 (5), near
-the mode-info SRAMs in the spine. They have not been analysed.
+the mode-info SRAMs in the spine. They were not analysed, and the final
+layout's DRC run (record 06) found none of them.
 
 The remaining drop is at the two mode-info macros at the die's centre. Only
 those two macro nodes are above 14 mV. Denser M5 straps over the SRAMs gained

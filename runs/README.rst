@@ -18,6 +18,7 @@ run   what                                 stage reached   WNS (ps)   TNS      h
 05    top, first routed (flow)             route           +16.3      0        +14.3 FF   0         n/a    18.7 mW
 05    top, second sign-off (no DRC)        sign-off        +11.0      0        +13.1 FF   0         n/a    IR 2.47%
 06    top, final sign-off (no DRC)         sign-off        +11.0      0        +13.1 FF   0         n/a    IR 4.45%
+06    top, DRC alone                       sign-off        n/a        n/a      n/a        n/a       0      330 windows
 ====  ===================================  ==============  =========  =======  =========  ========  =====  ===============
 
 Records: `first synthesis <01-first-synthesis.rst>`_, `first bench runs
