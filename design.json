@@ -15,8 +15,9 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=lengths", "+test=levels", "+test=borders", "+test=blocks", "+test=random", "+test=workload",
-                 "+test=stalls +seed=1", "+test=mi_order", "+test=core_reset", "+test=apb_reset", "+test=apb", "+test=first_errors"]
+    "plusargs": ["+test=cases", "+test=workload", "+test=stalls +seed=1", "+test=mi_order", "+test=core_reset",
+                 "+test=apb_reset", "+test=apb", "+test=first_errors",
+                 "+test=tag_pairing", "+test=left_previous", "+test=result_stall", "+test=reset_edges"]
   },
   "spec": "doc/specification.rst",
   "model": "model/lfs_model.py",

@@ -5,8 +5,7 @@ The plan was reviewed once before design work, by reviewers who had only the
 requirements and the plan and who worked concrete cases through it. Each
 finding below was shown with a failing case, and the plan was changed before
 the RTL was written. The last column names the bench run (``+test=NAME``) or
-the flow run that covers the finding. R10 is covered by the kit-update ECO,
-which has not been made yet.
+the flow run that covers the finding. R10 is covered by the kit-update ECO.
 
 .. list-table::
    :header-rows: 1
@@ -70,9 +69,12 @@ which has not been made yet.
        An APB access in the first cycle after ``apb_presetn`` rises completes
        while the registers are still in reset.
      - medium
-     - ``rs_ready``, ``mi_ready``, ``res_valid`` and ``apb_pready`` are gated
-       by their own domain's synchronized reset, which asserts asynchronously.
-     - bench ``core_reset`` and ``apb_reset``
+     - ``rs_ready``, ``mi_ready``, ``res_valid`` and ``apb_pready`` are 0
+       while their own domain's synchronized reset is asserted. The first fix
+       asserted that reset without a clock, which R17 replaced: a beat taken
+       before the reset takes effect is now lost with its superblock, as
+       every superblock in flight is.
+     - bench ``core_reset``, ``apb_reset`` and ``reset_edges``
    * - R7
      - A clock gate's enable flop is unknown at power-up and clears at the
        first reset edge, so the gate stays closed and the flops behind it
@@ -122,3 +124,79 @@ which has not been made yet.
      - hold at FF in sign-off: the lane's worst hold is +8.3 ps with no
        delay cell on an SRAM pin, and the SRAM clocks land 38 to 69 ps early
        (runs record 04)
+
+Second review
+-------------
+
+A second review worked cases through the plan and the requirements after the
+first layouts, again without running anything. Each case below held for the
+plan as it was written. The bench runs named in the last column were written
+from the specification and run on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - Superblock n is filtered and the mode info of n + 1 is already held.
+       A core reset clears both buffers, and each receiver waits for its own
+       next first beat: n + 1 on the reconstruction stream, n + 2 on the
+       mode-info stream. Every later superblock is then filtered with the
+       next one's records and levels and returned under its tag, with no
+       flag. A misplaced ``rs_first`` shifts the streams the same way.
+     - high
+     - ``rs_tag`` beside ``rs_first``. Before the vertical pass the load's
+       tag is compared with the header's, and the older side is dropped,
+       with the sticky flag TAG.
+     - bench ``tag_pairing`` (reset with the next mode info held, misplaced
+       first beat)
+   * - R14
+     - The top's limits give power only for the 128x64 macros, so the top's
+       drop check would see 4 of the lanes' 136 mW of SRAM power, and the
+       lane's check starts at its M6 pins. Both levels could pass with the
+       M7 to M9 mesh never loaded with the lanes' current.
+     - high
+     - Sign-off takes each lane's power from the lane's own sign-off report
+       (its logic, clock and SRAMs, 53 mW a lane), so the top's check carries
+       all six lanes. With that load the first mesh missed (4.45%), and the
+       M8 and M9 mesh was made five times denser.
+     - top sign-off, ir (runs record 07)
+   * - R15
+     - The header of n + 1 must carry the left superblock's final levels,
+       which are known only from n's result. An encoder that prefetches has
+       to guess, and a wrong guess filters the left edge at the wrong level
+       and can pick the wrong winner.
+     - medium
+     - Header bit 38: the left superblock is the last one whose result the
+       unit produced, and its levels come from that result's winners. The
+       next load waits for the result, which costs about 20 cycles a
+       superblock.
+     - bench ``left_previous`` (generated case with wrong beat-1 levels)
+   * - R16
+     - The end of the horizontal pass tests the result FIFO for room before
+       n's result is in it, so with ``res_ready`` low a later result can be
+       lost, and it releases n's header, whose tag the next header can then
+       overwrite before n's result leaves.
+     - medium
+     - Already handled in the RTL: a result's FIFO place is held from its
+       load's start until it is sent, and the sequencer keeps its own copy of
+       the tag and levels. The next load now also waits until the result is
+       in the FIFO (R15).
+     - bench ``result_stall`` with its no-loss assertion
+   * - R17
+     - The core reset asserted asynchronously and gated ``rs_ready``,
+       ``mi_ready`` and ``res_valid`` without a clock, so they could fall
+       inside the encoder's setup and hold window while it keeps running,
+       which no timing check sees.
+     - medium
+     - Both resets are synchronized in both directions, by three flops. The
+       handshake registers take the reset a cycle ahead from the second flop
+       and drive their pins straight from flops, so the pins change only on
+       clock edges.
+     - bench ``reset_edges``; the top's sign-off port timing and crossings
+

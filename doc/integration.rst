@@ -12,7 +12,8 @@ Placement in the core
 
 The reconstruction stage drives the 320-bit stream from its last adder
 without a flop, so ``lfs_top`` should stand with its west edge facing that
-stage. The stream pins, ``clk`` and ``rst_n`` all lie on the west edge within
+stage. The stream's ``rs_tag`` must carry the same superblock tag as the
+mode-info header, because the block pairs the two streams by it. The stream pins, ``clk`` and ``rst_n`` all lie on the west edge within
 the spine band (y = 144.7 to 184.7 um). The mode-info pins come down the two
 north channels, the result pins leave the east edge within the spine band,
 and the APB and test pins lie on the south edge in the channels.
@@ -28,9 +29,12 @@ registers and the six lanes. Every port budget counts from the mean clock
 arrival at the block's registers, so the core must balance its own registers
 at the stream interfaces against that arrival, which the block's timing view
 states. ``apb_pclk`` is asynchronous to ``clk``. Both resets are asynchronous
-and active low, and either can be asserted alone. ``rs_ready``, ``mi_ready``
-and ``res_valid`` fall with ``rst_n`` without a clock, and ``apb_pready``
-with ``apb_presetn``.
+and active low, and either can be asserted alone. Each is synchronized in
+both directions inside the block, so it takes effect at the third rising
+edge of its clock after the pin falls, and only while that clock runs.
+``rs_ready``, ``mi_ready``, ``res_valid`` and ``apb_pready`` leave flops and
+change only on rising edges of their own clock, also when a reset is
+asserted, so the neighbours can sample them with ordinary timing.
 
 Port budgets
 ------------
@@ -60,14 +64,17 @@ The sites are computed by the top's power-grid script from the die size, and
 =====  ========  ========
 net    x (um)    y (um)
 =====  ========  ========
-VDD    29.05     29.70
-VSS    33.05     83.70
-VDD    29.05     137.70
-VSS    33.05     191.70
-VDD    29.05     245.70
+VDD    29.70     29.70
+VSS    32.40     83.70
+VDD    29.70     137.70
+VSS    32.40     191.70
+VDD    29.70     245.70
 =====  ========  ========
 
-The columns repeat every 54 um in x up to x = 461 um. The block's static drop
+The columns repeat every 54 um in x up to x = 461 um. The M8 and M9 straps
+repeat every 5.4 um, so a 16 um bump pad spans straps of both nets. The
+pad lies above M9 and must connect only to its own net's strap under its
+centre, over the pad's length, which is how the block's drop was computed. The block's static drop
 budget is 3% of the supply in all, 2% of it at the top level and 1% inside
 each lane.
 

@@ -31,6 +31,7 @@ port                   direction  width  function
 ``rs_valid``           in         1      reconstruction and source beat valid
 ``rs_ready``           out        1      receiver accepts the beat
 ``rs_first``           in         1      first beat of a superblock
+``rs_tag``             in         16     superblock tag, read with the first beat
 ``rs_data``            in         320    reconstruction block (159:0) and source block (319:160)
 ``mi_valid``           in         1      mode-info beat valid
 ``mi_ready``           out        1      mode-info receiver accepts the beat
@@ -68,6 +69,9 @@ A superblock is 480 beats. Each beat is one 4x4 block: reconstruction in
 ``rs_data[159:0]`` and the source block at the same position in
 ``rs_data[319:160]``. Sample (r, c) of the block (row r, column c, both 0 to 3)
 is the 10-bit field starting at bit ``10 * (4 * r + c)`` of each half.
+
+``rs_tag`` carries the superblock's tag, the same value as in its mode-info
+header. It is read only on the beat with ``rs_first`` = 1.
 
 Beat k (0 to 479) writes word k of the luma banks when k < 256, and word
 k - 256 of the chroma banks otherwise. ``rs_first`` is 1 on beat 0 and 0 on the
@@ -110,6 +114,8 @@ beat   bits       field
 0      34:32      sharpness (0 to 7)
 0      36         left picture border: the superblock's left edge is the picture's
 0      37         top picture border
+0      38         left is previous: the superblock to the left is the last one whose
+                  result this unit returned, and its levels are taken from that result
 0      43:40      valid 4x4 columns minus one (0 to 15)
 0      47:44      valid 4x4 rows minus one (0 to 15)
 0      63:48      superblock tag
@@ -126,6 +132,17 @@ beat   bits       field
 
 Eight candidates fit the header. With ``NUM_LANES`` = 6, candidates 6 and 7 are
 ignored.
+
+With bit 38 of beat 0 set, the left levels of beat 1 (bits 29:0) are ignored.
+The unit takes them from the last result it put into the result FIFO: luma
+vertical and luma horizontal are the luma winner's levels, Cb the Cb winner's
+and Cr the Cr winner's, each as the lanes applied it (after the clip and the
+frame rules). An encoder that sends superblocks of a row in order can
+therefore send a header before the left superblock's result is back. If no
+result has been produced since the last core reset, the levels of beat 1 are
+used. For example, with base 20 and deltas +12 and -4 in candidates 0 and 1,
+a luma winner of candidate 0 gives the next superblock a left luma vertical
+level of 32.
 
 A mode-info word holds four 16-bit records, unit 4w + n in bits 16n+15:16n of
 word w. Words 0 to 63 hold the superblock's 256 units of 4x4 luma samples in
@@ -179,17 +196,37 @@ Ordering between the streams
 ----------------------------
 
 Superblock n's mode info may arrive before, during or after its load. Its
-vertical pass starts when both its load and its mode info are complete. The
-mode-info receiver holds two superblocks: while superblock n is filtered, the
-mode info of n + 1 can be taken in full, and ``mi_ready`` falls only when both
-buffers hold a superblock that has not finished its horizontal pass. The load
-of superblock n + 1 starts once every lane has finished the horizontal pass of
-n, the result FIFO has room for its result, and HOLD is 0. Until then
-``rs_ready`` falls once the receiver's skid FIFO is full.
+vertical pass starts when both its load and its mode info are complete and
+their tags match. The mode-info receiver holds two superblocks: while
+superblock n is filtered, the mode info of n + 1 can be taken in full, and
+``mi_ready`` falls only when both buffers hold a superblock that has not
+finished its horizontal pass. A buffer is released when its superblock's last
+slot command has been sent. The header fields that are still needed after
+that (the tag and the levels) are held by the sequencer until the result has
+entered the result FIFO.
 
-Each superblock's mode info belongs to the load with the same position in the
-stream: the first complete mode info after a reset goes with the first
-complete load.
+The load of superblock n + 1 starts once the result of n has entered the
+result FIFO, the FIFO has room for the result of n + 1, and HOLD is 0. A
+result's place in the FIFO is taken when its load starts and freed when its
+second beat is sent, so a result always finds room and is never dropped, even
+with ``res_ready`` held at 0 for any time. Until the load starts ``rs_ready``
+falls once the receiver's skid FIFO is full.
+
+Loads and mode info are paired by their tags. When a load and a mode info are
+both complete, the sequencer compares the load's ``rs_tag`` with the header's
+tag. If they differ, the older one is discarded and TAG is set in ERRORS. The
+mode info is the older one when (load tag - header tag) mod 65536 is 1 to
+32767, and the load is the older one otherwise. A discarded mode info releases
+its buffer, and the next complete mode info is compared. A discarded load is
+overwritten by the next load. No result is sent for a discarded superblock.
+After a core reset, or a first beat in the wrong place, the two streams
+therefore find each other again at the first superblock that both still
+carry. For example, a core reset that hits while superblock n is filtered and
+the mode info of n + 1 is held loses n and n + 1. The results continue with
+the first superblock whose first beats reach both receivers after the reset,
+n + 2 if the sender had not yet passed a first beat of n + 2 on either
+stream, or a later one. Beats of the next superblock that the receivers had
+already taken when the reset came are lost with it.
 
 The receiver's skid FIFO holds four beats behind its capture register, so up
 to five beats of the next superblock can be taken while the current one is
@@ -219,7 +256,8 @@ address   name          access  reset  content
                                        to the lanes and its result entering the FIFO; 1 HELD:
                                        HOLD is 1 and no superblock is in progress
 0x00C     ERRORS        RO      0      0 RS_FIRST: ``rs_first`` in the wrong place;
-                                       1 MI_FIRST: ``mi_first`` in the wrong place (sticky)
+                                       1 MI_FIRST: ``mi_first`` in the wrong place;
+                                       2 TAG: a load or a mode info discarded (sticky)
 0x010     SB_LOADED     RO      0      15:0 superblocks whose load completed, modulo 65536
 0x014     SB_DONE       RO      0      15:0 results sent on the result stream, modulo 65536
 ========  ============  ======  =====  =========================================================
@@ -248,28 +286,35 @@ Resets
 ------
 
 ``rst_n`` and ``apb_presetn`` are asynchronous, active low, and independent.
-Each has a two-flop synchronizer in its own domain, which asserts at once and
-releases two clock edges after the input rises.
+Each passes a three-flop synchronizer in its own domain, in both directions: the
+domain enters reset at the third rising clock edge after the pin falls, and
+leaves it at the third rising edge after the pin rises. A reset therefore
+takes effect only while its clock runs. The synchronized reset drives the
+domain's synchronous resets and gates its handshake outputs, so these outputs
+change only on a rising edge of their own clock, never at the moment the pin
+changes.
 
-While the core reset is asserted, and until its synchronizer releases,
-``rs_ready``, ``mi_ready`` and ``res_valid`` are 0, so no beat is accepted or
-offered. The three are gated by ``rst_n`` itself, so they fall with the pin,
-and the flops behind the gates stay cleared until the synchronizer releases. A core reset alone clears the receivers, both mode-info buffers, the
-sequencer, the lanes and the result FIFO: every superblock in flight, and every
-result not yet taken, is lost. After it, each receiver drops beats until it
-sees a first beat, with no error flag. The APB registers keep their values, and
-STATUS, ERRORS and the counters read 0 once the crossing has passed them.
+While the synchronized core reset is asserted, ``rs_ready``, ``mi_ready`` and
+``res_valid`` are 0, so no beat is accepted or offered. Beats transferred
+between the pin's fall and the third edge are taken normally, and they are
+lost with the rest of the superblocks in flight. A core reset alone clears the
+receivers, both mode-info buffers, the sequencer, the lanes and the result
+FIFO: every superblock in flight, and every result not yet taken, is lost.
+After it, each receiver drops beats until it sees a first beat, with no error
+flag, and the tags pair the two streams again. The APB registers keep their
+values, and STATUS, ERRORS and the counters read 0 once the crossing has
+passed them.
 
-While the APB reset is asserted, and until its synchronizer releases,
-``apb_pready`` is 0, so an access that starts then waits and completes after
-the release with the values after reset. An APB reset alone clears CTRL, which
-releases HOLD and CLEAR_ERRORS. The core domain and the streams carry on.
+While the synchronized APB reset is asserted, ``apb_pready`` is 0, so an
+access that starts then waits and completes after the release with the values
+after reset. An APB reset alone clears CTRL, which releases HOLD and
+CLEAR_ERRORS. The core domain and the streams carry on.
 
 Test mode
 ---------
 
 ``test_mode`` = 1 bypasses both reset synchronizers, so ``rst_n`` and
-``apb_presetn`` reach the flip-flops directly. The lanes register their
+``apb_presetn`` reach the flip-flops and the handshake gates directly. The lanes register their
 reset once, so they enter and leave reset one ``clk`` cycle after the top.
 In test mode a core reset must therefore be held for at least two rising
 edges of ``clk``. A one-edge pulse can miss a lane's sums that leave in the

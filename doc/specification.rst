@@ -277,21 +277,32 @@ luma vertical      16 rows of 18 steps over 2 pipes, 4 cycles a step         576
 chroma vertical    2 planes x 8 rows of 9 steps over 2 pipes                 288
 luma horizontal    as luma vertical, by columns                              576
 chroma horizontal  as chroma vertical, by columns                            288
-drain and result   flush step, write-back of the last 8 blocks, sums         about 60
-total                                                                        about 2,270
+drain and result   flush step, last 8 write-backs, sums, winner selection    about 80
+total                                                                        about 2,290
 =================  ========================================================  =======
 
 With the stream at full rate this is about 24% under the lane's limit of
-3,000 cycles. The stream can stall for about 730 cycles of a superblock's load
-before the lane's figure passes 3,000, and for about 1,810 before the 4,080-cycle
-slot of 8K at 30 frames a second is lost (245,000 superblocks a second at
-1.0 GHz). The testbench's sustained run measures both figures.
+3,000 cycles (the testbench measures 2,281). The stream can stall for about
+720 cycles of a superblock's load before the lane's figure passes 3,000, and
+for about 1,800 before the 4,080-cycle slot of 8K at 30 frames a second is
+lost (245,000 superblocks a second at 1.0 GHz). The testbench's sustained run measures both figures.
 
 The mode-info store is double-buffered, so the next superblock's records
-arrive while the current one is filtered. The load of superblock n + 1 starts
-when every lane has finished the horizontal pass of n and the result FIFO has
-room for a result. Its vertical pass starts only once its mode-info buffer is
-full, and the lanes take their levels with that start.
+arrive while the current one is filtered. A buffer is released when its last
+slot command leaves, and the sequencer keeps its own copy of the tag and
+levels until the result is in the FIFO. The load of superblock n + 1 starts
+once the result of n has entered the result FIFO, about 20 cycles after the
+last lane's sums, and the FIFO has room for one more result. Its vertical
+pass starts only once its mode-info buffer is full and the load's tag equals
+the header's, and the lanes take their levels with that start. Waiting for
+the result costs those 20 cycles a superblock, and it gives the next
+superblock the winners' levels when its header asks for the left
+superblock's levels to be taken from the last result.
+
+Tags pair the two streams. A misplaced first beat, or a core reset while the
+mode info of the next superblock is already held, would otherwise leave one
+stream a superblock ahead of the other for good. Unequal tags drop the older
+side, so the streams meet again at the next superblock that both carry.
 
 Size and lane count
 -------------------
@@ -328,9 +339,17 @@ and ERRORS flags and the Gray-coded counters into the APB domain. Each
 crossing is bounded by a maximum delay of one core period, which keeps the
 bits of a Gray count within one destination cycle of each other.
 
-Scan is full. The kit's scan flop has no asynchronous reset, so every flop
-except the four reset-synchronizer flops uses a synchronous reset or none, and
-those synchronizers are bypassed in test mode. Clock gates are the kit's ICG
+Both resets are synchronized in both directions, so the whole design is
+synchronous: a reset takes effect at the third clock edge after its pin
+falls, and the handshake outputs, gated by the synchronized reset, change only
+on clock edges. The synchronizer has three flops. The handshake registers
+take the reset a cycle ahead from the second, so that their pins are driven
+straight from a flop and still fall at the same edge as the reset, while the
+first flop, which may still be settling, feeds only the second.
+
+Scan is full. The kit's scan flop has no asynchronous reset, and no flop
+needs one. The six reset-synchronizer flops stay off the chains, because
+test mode bypasses them. Clock gates are the kit's ICG
 behind a wrapper, with the test enable on ``scan_en``. Each lane has four
 chains on its own test ports, and the top joins them two by two, with one
 chain for the top's core domain and one for the APB domain.
@@ -415,10 +434,18 @@ error unit fill the band along the north edge, where all signal pins lie.
 RTL freeze and outlines
 -----------------------
 
-The RTL is frozen at commit 20ccc45, the last RTL change (the sequencer's
-empty step between the passes and its stream restart at every superblock).
-No report, review or test since has called for another RTL change. A later
-RTL change needs a reason from a report, a review or a failing test.
+The RTL was first frozen at commit 20ccc45 (the sequencer's empty step
+between the passes and its stream restart at every superblock). The second
+review (design review R13 to R17) then gave cases that the bench showed
+failing, and the RTL changed once more, in the top and its reset synchronizer
+alone: ``rs_tag`` and the pairing of the streams by tag, header bit 38 with
+the levels of the last result, the next load waiting for the result, and the
+reset synchronized in both directions by three flops. The sign-off crossings
+check then asked for the select of the synchronizer's test bypass to be kept
+as gates of its own. The lane's RTL and netlist are unchanged since the first
+freeze, so its routed database and views stand. That change is the freeze
+point now, and a later RTL change needs a reason from a report, a review or
+a failing test.
 
 The outlines are derived from the routed lane's sign-off figures. The lane's
 cells, taps and macros cover 12,562 um2 (5,442 um2 of cells, 7,022 um2 of
@@ -445,11 +472,23 @@ Power grid
 Lanes route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry only
 power. A lane's grid is M1 and M2 rails with M5 and M6 straps, and its supply
 pins are on M6. The top adds M5 and M6 straps in the spine, M7 straps over
-everything, and an M8 and M9 mesh of 1.6 um strap pairs at 54 um, fed at 54
-bump sites on M9 at a 54 um pitch, VDD and VSS in a checkerboard. The
+everything, and an M8 and M9 mesh of 1.6 um strap pairs every 5.4 um, fed at
+54 bump sites on M9 at a 54 um pitch, VDD and VSS in a checkerboard. The
 integration notes list the bump sites. The 3% static drop is shared as 1% in
 the lane and 2% at the top, with each macro counted at its stated power
-(4 mW for a 256x128, 1.5 mW for a 256x32 and 2 mW for a 128x64 macro).
+(4 mW for a 256x128, 1.5 mW for a 256x32 and 2 mW for a 128x64 macro) and
+each lane at the power of its own sign-off run (about 53 mW, SRAMs
+included), which the top's sign-off takes from the lane's report.
+
+The mesh was first one pair for every 54 um bump pitch. With the lanes'
+current on it the top's drop was 4.2% on VDD and 4.5% on VSS, most of it
+spread over the whole mesh rather than at the worst point, because a 1.6 um
+M9 strap at 54 um gives each rail a sheet resistance of about 13 ohms a
+square. Five pairs a pitch gave 2.2% and 2.3%, and ten pairs (every 5.4 um,
+about 1.2 ohms a square) 1.6% and 1.7%, with the worst point at the
+mode-info macros in the middle of the spine (runs record 07). The via arrays
+between M8 and M9 are held to 6 x 6 cuts at each crossing, which keeps the
+grid's resistor count near 0.85 million a net.
 
 Kit update
 ----------

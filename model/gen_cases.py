@@ -277,6 +277,7 @@ class Spec:
     noise: float = None
     scrambled: bool = False
     boundary: int = None
+    left_previous: int = 0
 
 
 def deblock_above(recon_planes, records, levels, sharpness):
@@ -313,6 +314,7 @@ def build_superblock(rng, spec, tag):
         valid_columns=spec.valid_columns, valid_rows=spec.valid_rows, tag=tag,
         left_levels=spec.left_levels, above_levels=spec.above_levels,
         deltas=list(spec.deltas) + [(0, 0, 0, 0)] * (model.MAX_CANDIDATES - len(spec.deltas)),
+        left_previous=spec.left_previous,
     )
 
     # picture around the superblock, which sits at (64, 64) of a 128x128 luma area
@@ -515,6 +517,53 @@ def case_levels(rng):
     return [first, cb_off, cr_off, luma_off, boundary]
 
 
+def case_row(rng):
+    """A row sent in order with bit 38 set, where the left levels come from the previous result.
+
+    As in the levels case the reconstruction inside each superblock equals the
+    source. In each plane either a candidate at level 0 wins, and its left edge
+    is then filtered at the previous winner's level, or every candidate has a
+    level and the winner's level becomes the next superblock's left level. The
+    left levels in beat 1 are wrong from the second superblock on, and the first
+    one, which follows a reset, must use them. On the way the previous levels
+    pass a clip below 0 (luma, 2 to 3), a plane that is off (Cb, 3 to 4) and a
+    clip at 63 (Cr, 4 to 5). The levels were picked from each superblock's sums
+    at every level, since the content does not depend on them.
+    """
+    clean = Artefacts(amplitudes=(0,), weights=(1,), noise=(0,))
+    rough = Artefacts(amplitudes=(6, 12, 24), weights=(1, 1, 1))
+
+    def spec(base, levels, left, above, sharpness):
+        deltas = [tuple(level - b for level, b in zip(candidate, base)) for candidate in levels]
+        return Spec(
+            base=base, deltas=deltas, left_levels=left, above_levels=above, sharpness=sharpness,
+            blocks=random_layout(rng, skip_rate=0.1), artefacts=clean, neighbour_artefacts=rough,
+            noise=1.5, textures=3, left_previous=1,
+        )
+
+    # candidate levels (luma vertical, luma horizontal, Cb, Cr) before the clip
+    return [
+        spec((20, 20, 18, 22),
+             [(8, 8, 2, 10), (12, 14, 31, 5), (-4, -2, 3, 16), (25, 22, 34, 28), (30, 28, 0, 40), (40, 36, 1, 13)],
+             (20, 7, 13, 5), (6, 12, 10, 14), 1),
+        spec((24, 22, 20, 16),
+             [(20, 20, 6, 3), (8, 10, 1, 25), (28, 26, 10, 8), (36, 30, 16, 2), (14, 12, 2, 30), (50, 40, 40, 0)],
+             (37, 5, 29, 41), (16, 8, 14, 12), 0),
+        spec((12, 16, 20, 24),
+             [(20, 18, 1, 4), (-18, -10, 3, 13), (8, 10, 2, 8), (30, 24, 3, 20), (16, 20, 1, 1), (40, 30, 0, 30)],
+             (3, 33, 45, 2), (10, 14, 8, 16), 2),
+        spec((20, 22, 0, 18),
+             [(1, 1, 20, 3), (30, 28, 6, 8), (40, 44, 10, 1), (50, 46, 4, 16), (0, -2, 8, 5), (60, 56, 12, 0)],
+             (30, 12, 17, 40), (12, 10, 18, 8), 1),
+        spec((26, 24, 16, 50),
+             [(30, 28, 4, 70), (10, 8, 0, 63), (2, 4, 8, 80), (40, 36, 20, 68), (8, 12, 34, 75), (18, 22, 6, 90)],
+             (21, 9, 27, 14), (14, 16, 12, 20), 0),
+        spec((22, 20, 18, 20),
+             [(-2, -2, 4, 4), (4, 6, 8, 6), (6, 4, 40, 8), (8, 10, 20, 2), (10, 8, 2, 0), (34, 30, 12, 12)],
+             (40, 3, 4, 9), (8, 18, 16, 10), 3),
+    ]
+
+
 def case_borders(rng):
     def spec(**flags):
         return Spec(
@@ -586,10 +635,76 @@ CASES = (
     ("blocks", case_blocks, 404),
     ("random", case_random, 505),
     ("workload", case_workload, 606),
+    ("row", case_row, 707),
 )
 
 # winners the levels case is built for, one tuple (luma, Cb, Cr) a superblock
 LEVELS_WINNERS = [(1, 3, 4), (2, 0, 4), (0, 3, 0), (0, 0, 0), (3, 0, 0)]
+
+# winners the row case is built for
+ROW_WINNERS = [(2, 4, 1), (3, 4, 5), (1, 5, 2), (4, 0, 5), (5, 1, 0), (0, 2, 4)]
+
+
+def unclipped_level(header, candidate, index):
+    return (header.base[index] + header.deltas[candidate][index]) & 63
+
+
+def some_candidate_levels(result, candidates, level):
+    """Left levels from chosen candidates (luma, Cb, Cr) of a result, read with a given rule."""
+    header = result.header
+    return (
+        level(header, candidates[0], 0), level(header, candidates[0], 1),
+        level(header, candidates[1], 2), level(header, candidates[2], 3),
+    )
+
+
+# Wrong ways to take the left levels, each of which the row case must tell from the right one.
+# Each gets the results so far and returns the left levels, or None for beat 1.
+ROW_WRONG_RULES = {
+    "bit 38 ignored": lambda done: None,
+    "levels before the clip and the frame rules":
+        lambda done: some_candidate_levels(done[-1], done[-1].winners, unclipped_level) if done else None,
+    "every level from the luma winner":
+        lambda done: some_candidate_levels(done[-1], (done[-1].winners[0],) * 3, model.applied_level) if done else None,
+    "levels of candidate 0":
+        lambda done: some_candidate_levels(done[-1], (0, 0, 0), model.applied_level) if done else None,
+    "luma vertical from the luma horizontal level":
+        lambda done: (model.previous_levels(done[-1])[1],) + model.previous_levels(done[-1])[1:] if done else None,
+    "levels of the result before the last":
+        lambda done: model.previous_levels(done[-2]) if len(done) > 1 else None,
+}
+
+
+def replay_row(inputs, rule):
+    results = []
+    for header, records, recon, source in inputs:
+        applied = model.with_previous(header, rule(results))
+        results.append(model.run_parsed(applied, records, recon, source))
+    return results
+
+
+def row_failures(inputs, results):
+    failures = []
+    chosen = [result.winners for result in results]
+    if chosen != ROW_WINNERS:
+        failures.append(f"row: winners {chosen}, set up for {ROW_WINNERS}")
+    for name, rule in ROW_WRONG_RULES.items():
+        wrong = replay_row(inputs, rule)
+        differing = [n for n, result in enumerate(wrong) if result.beats != results[n].beats]
+        print(f"  left levels with {name}: superblocks {differing} differ")
+        alike = [n for n in range(1, len(results)) if n not in differing]
+        if name == "bit 38 ignored" and alike:
+            failures.append(f"row: beat 1 gives the right results in superblocks {alike}")
+        if not differing:
+            failures.append(f"row: left levels with {name} give the same results")
+
+    # a second pass after the row without a reset in between
+    header, records, recon, source = inputs[0]
+    again = model.run_parsed(model.with_previous(header, model.previous_levels(results[-1])), records, recon, source)
+    if again.beats == results[0].beats:
+        failures.append("row: the first superblock gives the same result with the last one's levels")
+    return failures
+
 
 # lengths and decisions each plane must reach in the lengths case
 REQUIRED = {
@@ -614,7 +729,7 @@ def missing_decisions(statistics):
 def ignored_bits():
     """Masks of the mode-info bits that the interface ignores, for header beats 0 to 5 and records."""
     level_spare = sum(0xC0 << (8 * n) for n in range(8))
-    beat0 = (level_spare & 0xFFFFFFFF) | 1 << 35 | 1 << 38 | 1 << 39
+    beat0 = (level_spare & 0xFFFFFFFF) | 1 << 35 | 1 << 39
     delta_spare = sum(0x80 << (8 * n) for n in range(8))
     deltas = [delta_spare] * 4
     if model.NUM_LANES <= 6:
@@ -645,10 +760,17 @@ def generate(name, make, seed, folder):
     statistics = model.new_statistics()
     reasons = {}
     results = []
+    inputs = []
+
+    # The case is sent in order after a reset, so a superblock with bit 38 set takes
+    # its left levels from the one before it, and the first one from its own header.
+    previous = None
     for spec in specs:
         tag = rng.getrandbits(16)
         header, records, recon, source = build_superblock(rng, spec, tag)
-        result = model.run_parsed(header, records, recon, source, statistics=statistics, reasons=reasons)
+        applied = model.with_previous(header, previous)
+        result = model.run_parsed(applied, records, recon, source, statistics=statistics, reasons=reasons)
+        previous = model.previous_levels(result)
         rs_beats += model.pack_rs(recon, source)
         beats = model.pack_header(header) + model.pack_records(records)
         if spec.scrambled:
@@ -656,13 +778,14 @@ def generate(name, make, seed, folder):
         mi_beats += beats
         res_beats += list(result.beats)
         results.append(result)
+        inputs.append((header, records, recon, source))
 
     os.makedirs(folder, exist_ok=True)
     model.write_hex(os.path.join(folder, "count.hex"), [len(specs)], 8, GENERATED)
     model.write_hex(os.path.join(folder, "rs.hex"), rs_beats, 80, GENERATED)
     model.write_hex(os.path.join(folder, "mi.hex"), mi_beats, 16, GENERATED)
     model.write_hex(os.path.join(folder, "res.hex"), res_beats, 16, GENERATED)
-    return results, statistics, reasons
+    return results, statistics, reasons, inputs
 
 
 def main():
@@ -677,7 +800,7 @@ def main():
         if arguments.only and name not in arguments.only:
             continue
         folder = os.path.join(arguments.out, name)
-        results, statistics, reasons = generate(name, make, seed, folder)
+        results, statistics, reasons, inputs = generate(name, make, seed, folder)
         for key, value in statistics.items():
             everything[key] = everything.get(key, 0) + value
 
@@ -702,6 +825,8 @@ def main():
             boundary = results[4].sums
             if not all(boundary[3][0] < sums[0] for n, sums in enumerate(boundary) if n != 3):
                 failures.append("levels: candidate 3 does not win luma alone in the boundary superblock")
+        if name == "row":
+            failures += row_failures(inputs, results)
         if name == "lengths":
             missing = missing_decisions(statistics)
             if missing:

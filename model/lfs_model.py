@@ -2,6 +2,7 @@
 """Reference model of the deblocking level search, one superblock at a time."""
 
 import argparse
+import dataclasses
 import os
 import sys
 from dataclasses import dataclass, field
@@ -107,6 +108,7 @@ class Header:
     left_levels: tuple
     above_levels: tuple
     deltas: list = field(default_factory=list)
+    left_previous: int = 0
 
 
 def signed7(value):
@@ -130,6 +132,7 @@ def parse_header(beats):
         tag=(word >> 48) & 0xFFFF,
         left_levels=unpack_levels(beats[1]),
         above_levels=unpack_levels(beats[1] >> 32),
+        left_previous=(word >> 38) & 1,
     )
     for candidate in range(MAX_CANDIDATES):
         word = beats[2 + candidate // 2] >> (32 * (candidate % 2))
@@ -146,6 +149,7 @@ def pack_header(header):
         | (header.sharpness & 7) << 32
         | header.left_border << 36
         | header.top_border << 37
+        | header.left_previous << 38
         | (header.valid_columns - 1) << 40
         | (header.valid_rows - 1) << 44
         | (header.tag & 0xFFFF) << 48
@@ -699,8 +703,32 @@ def result_beats(tag, winners, sums):
     return beat0, beat1
 
 
-def run_superblock(rs_beats, mi_beats, num_lanes=NUM_LANES, statistics=None):
-    header = parse_header(mi_beats)
+# Superblocks in a row
+# Interface document, section Mode-info stream (header beat 0, bit 38).
+
+def applied_level(header, candidate, index):
+    return candidate_levels(header, candidate).own[index]
+
+
+def previous_levels(result):
+    """Left levels that the next superblock takes from this result when its bit 38 is set."""
+    header, winners = result.header, result.winners
+    luma_v = applied_level(header, winners[0], 0)
+    luma_h = applied_level(header, winners[0], 1)
+    cb = applied_level(header, winners[1], 2)
+    cr = applied_level(header, winners[2], 3)
+    return (luma_v, luma_h, cb, cr)
+
+
+def with_previous(header, previous):
+    """The header as the lanes use it, given the levels of the last result since reset, or None."""
+    if header.left_previous and previous is not None:
+        return dataclasses.replace(header, left_levels=previous)
+    return header
+
+
+def run_superblock(rs_beats, mi_beats, num_lanes=NUM_LANES, statistics=None, previous=None):
+    header = with_previous(parse_header(mi_beats), previous)
     records = parse_records(mi_beats)
     recon, source = parse_rs(rs_beats)
     return run_parsed(header, records, recon, source, num_lanes, statistics)
@@ -791,12 +819,18 @@ def check_case(folder, verbose=False):
     superblocks, rs, mi, expected = read_case(folder)
     statistics = new_statistics()
     mismatches = 0
+
+    # The superblocks of a case are sent in order after a reset, each one's result
+    # being the last before the next.
+    previous = None
     for n in range(superblocks):
         result = run_superblock(
             rs[RS_BEATS * n:RS_BEATS * (n + 1)],
             mi[MI_BEATS * n:MI_BEATS * (n + 1)],
             statistics=statistics,
+            previous=previous,
         )
+        previous = previous_levels(result)
         wanted = tuple(expected[RES_BEATS * n:RES_BEATS * (n + 1)])
         state = "ok" if result.beats == wanted else "MISMATCH"
         if result.beats != wanted:

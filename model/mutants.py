@@ -10,7 +10,7 @@ from concurrent.futures import ProcessPoolExecutor
 from contextlib import redirect_stdout
 
 HERE = os.path.dirname(os.path.abspath(__file__))
-CASES = ("lengths", "levels", "borders", "blocks", "random", "workload")
+CASES = ("lengths", "levels", "borders", "blocks", "random", "workload", "row")
 
 MUTANTS = (
     ("neighbour level never used",
@@ -125,6 +125,17 @@ MUTANTS = (
      "valid_columns=((word >> 40) & 15) + 1,", "valid_columns=(word >> 40) & 15,"),
     ("length 8 for 16-wide transforms",
      "return 4 if size == 4 else 8 if size == 8 else 14", "return 4 if size == 4 else 8 if size <= 16 else 14"),
+    ("left is previous ignored",
+     "if header.left_previous and previous is not None:", "if False:"),
+    ("left is previous read from bit 39",
+     "left_previous=(word >> 38) & 1,", "left_previous=(word >> 39) & 1,"),
+    ("previous levels before the clip and the frame rules",
+     "return candidate_levels(header, candidate).own[index]",
+     "return (header.base[index] + header.deltas[candidate][index]) & 63"),
+    ("previous Cb level from the luma winner",
+     "cb = applied_level(header, winners[1], 2)", "cb = applied_level(header, winners[0], 2)"),
+    ("previous luma vertical level from luma horizontal",
+     "luma_v = applied_level(header, winners[0], 0)", "luma_v = applied_level(header, winners[0], 1)"),
 )
 
 

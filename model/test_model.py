@@ -162,6 +162,33 @@ class Fields(unittest.TestCase):
         beats = model.pack_header(header) + [0] * 72
         self.assertEqual(model.parse_header(beats), header)
 
+    def test_left_is_previous(self):
+        # the interface's example: base 20, deltas +12 and -4, luma winner candidate 0
+        header = model.Header(
+            base=(20, 20, 0, 50), sharpness=0, left_border=0, top_border=0,
+            valid_columns=16, valid_rows=16, tag=0,
+            left_levels=(1, 2, 3, 4), above_levels=(5, 6, 7, 8),
+            deltas=[(12, -4, 9, 20), (-4, -30, 9, -60)] + [(0, 0, 0, 0)] * 6,
+        )
+        result = model.SuperblockResult(header, [], (0, 1, 1), (0, 0), None)
+        # luma horizontal from candidate 0, Cb off, Cr of candidate 1 at 50 - 60 clipped to 0
+        self.assertEqual(model.previous_levels(result), (32, 16, 0, 0))
+        result = model.SuperblockResult(header, [], (1, 0, 0), (0, 0), None)
+        # luma vertical 20 - 4, Cr 50 + 20 clipped to 63
+        self.assertEqual(model.previous_levels(result), (16, 0, 0, 63))
+
+        following = model.parse_header(model.pack_header(header) + [0] * 72)
+        self.assertEqual(following.left_previous, 0)
+        self.assertIs(model.with_previous(following, (32, 16, 0, 0)), following)
+        following.left_previous = 1
+        beats = model.pack_header(following)
+        self.assertEqual((beats[0] >> 38) & 1, 1)
+        self.assertEqual(model.parse_header(beats + [0] * 72), following)
+        self.assertEqual(model.with_previous(following, (32, 16, 0, 0)).left_levels, (32, 16, 0, 0))
+        self.assertEqual(following.left_levels, (1, 2, 3, 4))
+        # no result since the reset: beat 1 stands
+        self.assertEqual(model.with_previous(following, None).left_levels, (1, 2, 3, 4))
+
     def test_result_beats(self):
         sums = [[5, 7, 9], [(1 << 33) - 1, 3, (1 << 31) - 1]]
         beat0, beat1 = model.result_beats(0x1234, (1, 0, 1), sums)

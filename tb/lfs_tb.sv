@@ -31,6 +31,11 @@ module lfs_tb;
   localparam logic [31:0] STATUS_HELD = 32'h2;
   localparam int ERROR_RS_FIRST = 0;
   localparam int ERROR_MI_FIRST = 1;
+  localparam int ERROR_TAG = 2;
+  localparam real APB_FIRST_RISE = 3.3;
+  localparam real EDGE_TOLERANCE = 0.0005;
+  localparam logic [15:0] TAG_BASE = 16'hFFFA;
+  localparam int SYNC_EDGES = 3;
 
   // Design ports
   logic clk;
@@ -38,6 +43,7 @@ module lfs_tb;
   logic rs_valid;
   wire rs_ready;
   logic rs_first;
+  logic [15:0] rs_tag;
   logic [319:0] rs_data;
   logic mi_valid;
   wire mi_ready;
@@ -68,6 +74,7 @@ module lfs_tb;
     .rs_valid(rs_valid),
     .rs_ready(rs_ready),
     .rs_first(rs_first),
+    .rs_tag(rs_tag),
     .rs_data(rs_data),
     .mi_valid(mi_valid),
     .mi_ready(mi_ready),
@@ -110,19 +117,24 @@ module lfs_tb;
   int case_superblocks;
 
   // Play plans and expected results
+  // Each planned superblock carries a tag, its case tag unless a run numbers them itself.
   int rs_plan_line [0:MAX_PLAN*RS_BEATS-1];
   bit rs_plan_first [0:MAX_PLAN*RS_BEATS-1];
+  logic [15:0] rs_plan_tag [0:MAX_PLAN*RS_BEATS-1];
   int rs_plan_length;
   int mi_plan_line [0:MAX_PLAN*MI_BEATS-1];
   bit mi_plan_first [0:MAX_PLAN*MI_BEATS-1];
+  logic [15:0] mi_plan_tag [0:MAX_PLAN*MI_BEATS-1];
   int mi_plan_length;
   int expected_line [0:2*MAX_PLAN-1];
+  logic [15:0] expected_tag [0:2*MAX_PLAN-1];
   int expected_length;
   int expected_position;
 
   // Sender and sink state
   longint cycle;
   int rs_position;
+  int rs_driven_line;
   int rs_limit;
   int rs_accepted;
   bit rs_busy;
@@ -130,6 +142,7 @@ module lfs_tb;
   int rs_gap_percent;
   int rs_burst;
   int mi_position;
+  int mi_driven_line;
   int mi_limit;
   int mi_accepted;
   bit mi_busy;
@@ -147,7 +160,13 @@ module lfs_tb;
   logic [31:0] fill_random;
 
   // Core reset control
+  // A reset pin acts at the third rising edge of its clock after it falls and lets go at
+  // the third after it rises (SYNC_EDGES, the first in test mode). The bench's model of
+  // the domain is cleared at the edge where the reset takes effect.
   bit outputs_judged;
+  bit core_reset_pending;
+  realtime core_reset_enter_time;
+  logic [2:0] outputs_at_fall;
   bit core_quiet;
   bit core_release_request;
   bit core_releasing;
@@ -157,6 +176,9 @@ module lfs_tb;
   realtime core_reset_time;
 
   // APB side
+  bit apb_reset_pending;
+  realtime apb_reset_enter_time;
+  logic pready_at_fall;
   bit apb_quiet;
   bit apb_releasing;
   longint apb_cycle;
@@ -169,9 +191,9 @@ module lfs_tb;
   int mi_count;
   bit mi_synced;
   logic [1:0] ctrl_model;
-  logic [1:0] errors_model;
+  logic [2:0] errors_model;
   realtime errors_history_time [0:MAX_HISTORY-1];
-  logic [1:0] errors_history_value [0:MAX_HISTORY-1];
+  logic [2:0] errors_history_value [0:MAX_HISTORY-1];
   int errors_history_length;
   realtime load_done_time [0:MAX_EVENTS-1];
   int loads_done;
@@ -179,6 +201,43 @@ module lfs_tb;
   int results_first_taken;
   realtime result_last_time [0:MAX_EVENTS-1];
   int results_last_taken;
+
+  // Pairing model
+  // Complete loads and mode infos wait here until the sequencer's tag rule pairs or
+  // discards them. A superblock is -1 when its beats did not all come from one case
+  // superblock in order, and its result is then checked by tag alone.
+  int load_sb;
+  logic [15:0] load_tag;
+  int load_next_line;
+  bit load_pure;
+  int info_sb;
+  logic [15:0] info_tag;
+  int info_next_line;
+  bit info_pure;
+  int load_list_sb [0:MAX_HISTORY-1];
+  logic [15:0] load_list_tag [0:MAX_HISTORY-1];
+  int load_list_length;
+  int load_list_head;
+  int info_list_sb [0:MAX_HISTORY-1];
+  logic [15:0] info_list_tag [0:MAX_HISTORY-1];
+  longint info_list_cycle [0:MAX_HISTORY-1];
+  int info_list_length;
+  int info_list_head;
+  int predicted_sb [0:MAX_HISTORY-1];
+  logic [15:0] predicted_tag [0:MAX_HISTORY-1];
+  int predicted_length;
+  int predicted_position;
+  bit predicted_second;
+  int last_paired_sb;
+  int discards;
+
+  // First beats taken, by tag, for runs that look for the first superblock after a reset
+  logic [15:0] rs_first_log_tag [0:MAX_HISTORY-1];
+  longint rs_first_log_cycle [0:MAX_HISTORY-1];
+  int rs_first_log_length;
+  logic [15:0] mi_first_log_tag [0:MAX_HISTORY-1];
+  longint mi_first_log_cycle [0:MAX_HISTORY-1];
+  int mi_first_log_length;
 
   // Workload measurements
   longint load_first_cycle [0:MAX_EVENTS-1];
@@ -301,31 +360,65 @@ module lfs_tb;
   endtask
 
   // Plans
-  task automatic plan_rs(input int sb, input int from, input int count);
+  function automatic logic [15:0] case_tag(input int sb);
+    return mi_memory[sb*MI_BEATS][63:48];
+  endfunction
+
+  function automatic bit case_left_previous(input int sb);
+    return mi_memory[sb*MI_BEATS][38];
+  endfunction
+
+  task automatic plan_rs_tagged(input int sb, input int from, input int count, input logic [15:0] tag);
     for (int beat = from; beat < from + count; beat++) begin
       rs_plan_line[rs_plan_length] = sb * RS_BEATS + beat;
       rs_plan_first[rs_plan_length] = (beat == 0);
+      rs_plan_tag[rs_plan_length] = tag;
       rs_plan_length++;
     end
   endtask
 
-  task automatic plan_mi(input int sb, input int from, input int count, input bit with_first);
+  task automatic plan_rs(input int sb, input int from, input int count);
+    plan_rs_tagged(sb, from, count, case_tag(sb));
+  endtask
+
+  // The tag goes into header beat 0 in place of the case's own.
+  task automatic plan_mi_tagged(input int sb, input int from, input int count, input bit with_first,
+                                input logic [15:0] tag);
     for (int beat = from; beat < from + count; beat++) begin
       mi_plan_line[mi_plan_length] = sb * MI_BEATS + beat;
       mi_plan_first[mi_plan_length] = with_first && (beat == 0);
+      mi_plan_tag[mi_plan_length] = tag;
       mi_plan_length++;
     end
   endtask
 
-  task automatic expect_beat(input int line);
+  task automatic plan_mi(input int sb, input int from, input int count, input bit with_first);
+    plan_mi_tagged(sb, from, count, with_first, case_tag(sb));
+  endtask
+
+  task automatic expect_beat(input int line, input logic [15:0] tag);
     expected_line[expected_length] = line;
+    expected_tag[expected_length] = tag;
     expected_length++;
   endtask
 
-  task automatic expect_result(input int sb);
-    expect_beat(2 * sb);
-    expect_beat(2 * sb + 1);
+  task automatic expect_result_tagged(input int sb, input logic [15:0] tag);
+    expect_beat(2 * sb, tag);
+    expect_beat(2 * sb + 1, tag);
   endtask
+
+  task automatic expect_result(input int sb);
+    expect_result_tagged(sb, case_tag(sb));
+  endtask
+
+  function automatic logic [63:0] case_result(input int sb, input int beat, input logic [15:0] tag);
+    logic [63:0] value;
+    value = res_memory[2*sb+beat];
+    if (beat == 0) begin
+      value[15:0] = tag;
+    end
+    return value;
+  endfunction
 
   task automatic plan_whole_case();
     for (int sb = 0; sb < case_superblocks; sb++) begin
@@ -359,25 +452,103 @@ module lfs_tb;
     end
   endtask
 
+  // Everything in flight is lost, and every paired superblock whose result was not taken.
+  // The senders are not touched: a run that restarts a stream does so at the release.
   task automatic reset_core_model();
     rs_count = 0;
     rs_synced = 1'b0;
     mi_count = 0;
     mi_synced = 1'b0;
-    errors_model = 2'b00;
+    errors_model = 3'b000;
     record_errors();
     loads_done = 0;
     results_first_taken = 0;
     results_last_taken = 0;
     res_held = 1'b0;
-    rs_busy = 1'b0;
-    mi_busy = 1'b0;
+    load_list_head = load_list_length;
+    info_list_head = info_list_length;
+    if (predicted_second) begin
+      predicted_position++;
+      predicted_second = 1'b0;
+    end
+    predicted_length = predicted_position;
+    last_paired_sb = -1;
+  endtask
+
+  // Pairing model
+  task automatic predict(input int sb, input logic [15:0] tag);
+    // A superblock with bit 38 takes its left levels from the last result, and the case's
+    // results hold only for the order in which the case was generated.
+    if (sb >= 0 && case_left_previous(sb) && !((sb == 0 && last_paired_sb == -1) || (sb > 0 && last_paired_sb == sb - 1))) begin
+      fail($sformatf("bench: case %s superblock %0d follows the result of superblock %0d, its result is not in res.hex",
+                     case_name, sb, last_paired_sb));
+    end
+    if (predicted_length >= MAX_HISTORY) begin
+      fail("bench: too many paired superblocks");
+      return;
+    end
+    predicted_sb[predicted_length] = sb;
+    predicted_tag[predicted_length] = tag;
+    predicted_length++;
+    last_paired_sb = (sb >= 0) ? sb : -2;
+  endtask
+
+  // The older of two unequal tags is discarded: the mode info when (load - header) mod
+  // 65536 is 1 to 32767, otherwise the load.
+  task automatic pair_streams();
+    logic [15:0] distance;
+    while (load_list_head < load_list_length && info_list_head < info_list_length) begin
+      if (load_list_tag[load_list_head] == info_list_tag[info_list_head]) begin
+        predict((load_list_sb[load_list_head] == info_list_sb[info_list_head]) ? load_list_sb[load_list_head] : -1,
+                load_list_tag[load_list_head]);
+        load_list_head++;
+        info_list_head++;
+        continue;
+      end
+      distance = load_list_tag[load_list_head] - info_list_tag[info_list_head];
+      discards++;
+      if (distance != 0 && !distance[15]) begin
+        $display("pairing: mode info of tag %04h discarded against load of tag %04h at cycle %0d",
+                 info_list_tag[info_list_head], load_list_tag[load_list_head], cycle);
+        info_list_head++;
+      end else begin
+        $display("pairing: load of tag %04h discarded against mode info of tag %04h at cycle %0d",
+                 load_list_tag[load_list_head], info_list_tag[info_list_head], cycle);
+        load_list_head++;
+      end
+      raise_error(ERROR_TAG);
+    end
+  endtask
+
+  task automatic push_load();
+    if (load_list_length >= MAX_HISTORY) begin
+      fail("bench: too many loads");
+      return;
+    end
+    load_list_sb[load_list_length] = load_pure ? load_sb : -1;
+    load_list_tag[load_list_length] = load_tag;
+    load_list_length++;
+    pair_streams();
+  endtask
+
+  task automatic push_info();
+    if (info_list_length >= MAX_HISTORY) begin
+      fail("bench: too many mode infos");
+      return;
+    end
+    info_list_sb[info_list_length] = info_pure ? info_sb : -1;
+    info_list_tag[info_list_length] = info_tag;
+    info_list_cycle[info_list_length] = cycle;
+    info_list_length++;
+    pair_streams();
   endtask
 
   // Stream acceptance
   task automatic accept_rs();
     bit first;
+    int line;
     first = rs_first;
+    line = rs_driven_line;
     rs_busy = 1'b0;
     rs_accepted++;
     rs_position++;
@@ -392,16 +563,28 @@ module lfs_tb;
       rs_synced = 1'b1;
       rs_count = 0;
       current_first_cycle = cycle;
+      load_sb = line / RS_BEATS;
+      load_tag = rs_tag;
+      load_pure = (line % RS_BEATS == 0);
+      if (rs_first_log_length < MAX_HISTORY) begin
+        rs_first_log_tag[rs_first_log_length] = rs_tag;
+        rs_first_log_cycle[rs_first_log_length] = cycle;
+        rs_first_log_length++;
+      end
     end else if (rs_count == 0) begin
       // After a core reset beats are dropped without a flag until a first beat.
       if (rs_synced) begin
         raise_error(ERROR_RS_FIRST);
       end
       return;
+    end else if (line != load_next_line) begin
+      load_pure = 1'b0;
     end
+    load_next_line = line + 1;
 
     rs_count++;
     if (rs_count == RS_BEATS) begin
+      push_load();
       if (loads_done < MAX_EVENTS) begin
         load_done_time[loads_done] = $realtime;
         load_first_cycle[loads_done] = current_first_cycle;
@@ -414,7 +597,9 @@ module lfs_tb;
 
   task automatic accept_mi();
     bit first;
+    int line;
     first = mi_first;
+    line = mi_driven_line;
     mi_busy = 1'b0;
     mi_accepted++;
     mi_position++;
@@ -428,16 +613,28 @@ module lfs_tb;
       end
       mi_synced = 1'b1;
       mi_count = 0;
+      info_sb = line / MI_BEATS;
+      info_tag = mi_data[63:48];
+      info_pure = (line % MI_BEATS == 0);
+      if (mi_first_log_length < MAX_HISTORY) begin
+        mi_first_log_tag[mi_first_log_length] = mi_data[63:48];
+        mi_first_log_cycle[mi_first_log_length] = cycle;
+        mi_first_log_length++;
+      end
     end else if (mi_count == 0) begin
       if (mi_synced) begin
         raise_error(ERROR_MI_FIRST);
       end
       return;
+    end else if (line != info_next_line) begin
+      info_pure = 1'b0;
     end
+    info_next_line = line + 1;
 
     mi_count++;
     if (mi_count == MI_BEATS) begin
       mi_count = 0;
+      push_info();
     end
   endtask
 
@@ -459,13 +656,14 @@ module lfs_tb;
       results_last_taken++;
     end
 
+    check_predicted_result();
     if (expected_position >= expected_length) begin
       fail($sformatf("run %s: unexpected result beat first=%b data %016h (%s), all %0d expected beats already received",
                      test_name, res_first, res_data, describe_result(res_data, res_first ? 0 : 1), expected_length));
       return;
     end
     line = expected_line[expected_position];
-    expected = res_memory[line];
+    expected = case_result(line / 2, line % 2, expected_tag[expected_position]);
     expected_first = (line % 2 == 0);
     expected_position++;
     if (res_data !== expected || res_first !== expected_first) begin
@@ -474,6 +672,61 @@ module lfs_tb;
                      expected_first, expected, describe_result(expected, line % 2),
                      res_first, res_data, describe_result(res_data, line % 2)));
     end
+  endtask
+
+  // Each result must be the next one the pairing model has paired, with its own tag and
+  // sums. A tag that the model paired later means that results in between were dropped
+  // or overwritten in the result FIFO.
+  task automatic check_predicted_result();
+    int beat;
+    int later;
+    logic [63:0] expected;
+    beat = res_first ? 0 : 1;
+    if (predicted_position >= predicted_length) begin
+      fail($sformatf("run %s: result beat first=%b data %016h (%s) with no paired superblock left in the bench model",
+                     test_name, res_first, res_data, describe_result(res_data, beat)));
+      return;
+    end
+    if (beat != int'(predicted_second)) begin
+      fail($sformatf("run %s: result beat first=%b where beat %0d of the result of tag %04h was due",
+                     test_name, res_first, predicted_second, predicted_tag[predicted_position]));
+      if (beat == 1) begin
+        return;
+      end
+      predicted_position++;
+      predicted_second = 1'b0;
+      if (predicted_position >= predicted_length) begin
+        return;
+      end
+    end
+    if (beat == 0 && res_data[15:0] !== predicted_tag[predicted_position]) begin
+      later = -1;
+      for (int index = predicted_position + 1; index < predicted_length; index++) begin
+        if (predicted_tag[index] == res_data[15:0] && later < 0) begin
+          later = index;
+        end
+      end
+      if (later >= 0) begin
+        fail($sformatf("run %s: result dropped or overwritten: %0d result(s) from tag %04h on missing before the result of tag %04h",
+                       test_name, later - predicted_position, predicted_tag[predicted_position], res_data[15:0]));
+        predicted_position = later;
+      end else begin
+        fail($sformatf("run %s: result with tag %04h where the result of tag %04h was due (%s)",
+                       test_name, res_data[15:0], predicted_tag[predicted_position], describe_result(res_data, 0)));
+      end
+    end
+    if (predicted_sb[predicted_position] >= 0) begin
+      expected = case_result(predicted_sb[predicted_position], beat, predicted_tag[predicted_position]);
+      if (res_data !== expected) begin
+        fail($sformatf("run %s: result of tag %04h (case %s superblock %0d) beat %0d differs from the bench model\n  expected %016h (%s)\n  received %016h (%s)",
+                       test_name, predicted_tag[predicted_position], case_name, predicted_sb[predicted_position], beat,
+                       expected, describe_result(expected, beat), res_data, describe_result(res_data, beat)));
+      end
+    end
+    if (beat == 1) begin
+      predicted_position++;
+    end
+    predicted_second = (beat == 0);
   endtask
 
   task automatic sample_result();
@@ -527,15 +780,19 @@ module lfs_tb;
 
   task automatic drive_streams();
     if (!rs_busy) begin
+      // rs_tag counts only with rs_first, so other beats carry noise there.
       if (rs_position < rs_plan_length && rs_position < rs_limit && !take_gap(rs_gap_percent, rs_burst)) begin
         rs_valid = 1'b1;
         rs_first = rs_plan_first[rs_position];
         rs_data = rs_memory[rs_plan_line[rs_position]];
+        rs_tag = rs_plan_first[rs_position] ? rs_plan_tag[rs_position] : 16'(fill_word());
+        rs_driven_line = rs_plan_line[rs_position];
         rs_busy = 1'b1;
       end else begin
         rs_valid = 1'b0;
         rs_first = fill_random[3];
         rs_data = fill_beat();
+        rs_tag = 16'(fill_word());
       end
     end
 
@@ -544,6 +801,10 @@ module lfs_tb;
         mi_valid = 1'b1;
         mi_first = mi_plan_first[mi_position];
         mi_data = mi_memory[mi_plan_line[mi_position]];
+        if (mi_plan_line[mi_position] % MI_BEATS == 0) begin
+          mi_data[63:48] = mi_plan_tag[mi_position];
+        end
+        mi_driven_line = mi_plan_line[mi_position];
         mi_busy = 1'b1;
       end else begin
         mi_valid = 1'b0;
@@ -568,13 +829,13 @@ module lfs_tb;
         if (rs_jump >= 0) begin
           rs_position = rs_jump;
           rs_jump = -1;
+          rs_busy = 1'b0;
         end
         if (mi_jump >= 0) begin
           mi_position = mi_jump;
           mi_jump = -1;
+          mi_busy = 1'b0;
         end
-        rs_busy = 1'b0;
-        mi_busy = 1'b0;
         core_release_request = 1'b0;
       end
       if (core_quiet) begin
@@ -599,8 +860,17 @@ module lfs_tb;
         accept_mi();
       end
       sample_result();
+
+      // Transfers at the edge where the reset takes effect still happen, and are lost with it.
+      if (core_reset_pending && $realtime + SAMPLE_MARGIN > core_reset_enter_time - EDGE_TOLERANCE) begin
+        core_reset_pending = 1'b0;
+        reset_core_model();
+        core_reset_time = $realtime;
+        core_quiet = 1'b1;
+      end
+
       // In test mode the synchronizer is bypassed, so the outputs may rise right after the release.
-      if (core_quiet && core_releasing && (cycle == core_release_mark + 2 || test_mode)) begin
+      if (core_quiet && core_releasing && (cycle == core_release_mark + SYNC_EDGES || test_mode)) begin
         core_quiet = 1'b0;
       end
     end
@@ -621,11 +891,64 @@ module lfs_tb;
       if (outputs_judged && !(apb_psel && apb_penable && !apb_pwrite) && apb_prdata !== 32'h0) begin
         fail($sformatf("apb_prdata is %08h outside a read access phase", apb_prdata));
       end
-      if (apb_quiet && apb_releasing && apb_cycle == apb_release_mark + 2) begin
+      if (apb_reset_pending && $realtime + SAMPLE_MARGIN > apb_reset_enter_time - EDGE_TOLERANCE) begin
+        enter_apb_reset();
+      end
+      if (apb_quiet && apb_releasing && apb_cycle == apb_release_mark + SYNC_EDGES) begin
         apb_quiet = 1'b0;
       end
     end
   endtask
+
+  task automatic enter_apb_reset();
+    apb_reset_pending = 1'b0;
+    apb_quiet = 1'b1;
+    ctrl_model = 2'b00;
+  endtask
+
+  // Clock edges
+  // clk rises at period / 2 and every period after, apb_pclk at APB_FIRST_RISE and every
+  // APB_PERIOD after.
+  function automatic realtime rise_after(input realtime moment, input realtime first_rise,
+                                         input realtime clock_period, input int count);
+    longint index;
+    if (moment < first_rise) begin
+      index = 0;
+    end else begin
+      index = longint'($floor((moment - first_rise) / clock_period)) + 1;
+    end
+    return first_rise + clock_period * real'(index + longint'(count) - 1);
+  endfunction
+
+  function automatic bit at_rise(input realtime moment, input realtime first_rise, input realtime clock_period);
+    real offset;
+    offset = (moment - first_rise) / clock_period;
+    offset = (offset - $floor(offset + 0.5)) * clock_period;
+    return offset < EDGE_TOLERANCE && offset > -EDGE_TOLERANCE;
+  endfunction
+
+  // Handshake outputs
+  // Outside test mode they change only at a rising edge of their own clock, never when a
+  // reset pin moves, and they stay 0 from the edge where a reset takes effect.
+  always @(rs_ready or mi_ready or res_valid) begin
+    if (outputs_judged && !test_mode && !at_rise($realtime, period / 2.0, period)) begin
+      fail($sformatf("rs_ready=%b mi_ready=%b res_valid=%b changed at %0t, off a rising edge of clk",
+                     rs_ready, mi_ready, res_valid, $realtime));
+    end
+    if (outputs_judged && core_quiet && (rs_ready !== 1'b0 || mi_ready !== 1'b0 || res_valid !== 1'b0)) begin
+      fail($sformatf("core reset window: rs_ready=%b mi_ready=%b res_valid=%b at %0t, all must be 0",
+                     rs_ready, mi_ready, res_valid, $realtime));
+    end
+  end
+
+  always @(apb_pready) begin
+    if (outputs_judged && !test_mode && !at_rise($realtime, APB_FIRST_RISE, APB_PERIOD)) begin
+      fail($sformatf("apb_pready=%b changed at %0t, off a rising edge of apb_pclk", apb_pready, $realtime));
+    end
+    if (outputs_judged && apb_quiet && apb_pready !== 1'b0) begin
+      fail($sformatf("APB reset window: apb_pready=%b at %0t, must be 0", apb_pready, $realtime));
+    end
+  end
 
   // APB transfers
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
@@ -666,7 +989,7 @@ module lfs_tb;
     if (write && address == ADDR_CTRL && error === 1'b0) begin
       ctrl_model = write_data[1:0];
       if (ctrl_model[1] && errors_model != 0) begin
-        errors_model = 2'b00;
+        errors_model = 3'b000;
         record_errors();
       end
     end
@@ -745,7 +1068,7 @@ module lfs_tb;
     logic [31:0] value;
     realtime limit;
     bit seen;
-    logic [1:0] held;
+    logic [2:0] held;
     apb_read(ADDR_ERRORS, value, 1'b0);
     limit = apb_done_time - settle_window;
     held = errors_history_value[0];
@@ -753,15 +1076,15 @@ module lfs_tb;
     for (int index = 0; index < errors_history_length; index++) begin
       if (errors_history_time[index] <= limit) begin
         held = errors_history_value[index];
-      end else if (value[1:0] == errors_history_value[index]) begin
+      end else if (value[2:0] == errors_history_value[index]) begin
         seen = 1'b1;
       end
     end
-    if (value[1:0] == held) begin
+    if (value[2:0] == held) begin
       seen = 1'b1;
     end
-    if (value[31:2] != 0 || !seen) begin
-      fail($sformatf("run %s: ERRORS reads %08h, expected %08h", test_name, value, {30'b0, errors_model}));
+    if (value[31:3] != 0 || !seen) begin
+      fail($sformatf("run %s: ERRORS reads %08h, expected %08h", test_name, value, {29'b0, errors_model}));
     end
   endtask
 
@@ -770,16 +1093,21 @@ module lfs_tb;
   endtask
 
   // Resets
-  task automatic core_reset_assert();
+  // The pin falls at a fraction of a period after a rising edge of clk. The reset takes
+  // effect at the third rising edge after it (the first in test mode), where the core
+  // cycle loop clears the bench's model.
+  task automatic core_reset_assert_at(input real fraction);
     @(posedge clk);
-    #(0.3 * period);
+    #(fraction * period);
+    outputs_at_fall = {rs_ready, mi_ready, res_valid};
     rst_n = 1'b0;
-    core_reset_time = $realtime;
     core_releasing = 1'b0;
-    reset_core_model();
-    #(SAMPLE_MARGIN);
-    check_core_quiet("cycle of the falling reset");
-    core_quiet = 1'b1;
+    core_reset_enter_time = rise_after($realtime, period / 2.0, period, test_mode ? 1 : SYNC_EDGES);
+    core_reset_pending = 1'b1;
+  endtask
+
+  task automatic core_reset_assert();
+    core_reset_assert_at(0.3);
   endtask
 
   task automatic core_reset_release();
@@ -788,22 +1116,30 @@ module lfs_tb;
     wait (core_quiet == 1'b0);
   endtask
 
-  task automatic apb_reset_assert();
+  task automatic apb_reset_assert_at(input real fraction);
     @(posedge apb_pclk);
-    #(0.3 * APB_PERIOD);
+    #(fraction * APB_PERIOD);
+    pready_at_fall = apb_pready;
     apb_presetn = 1'b0;
     apb_releasing = 1'b0;
-    ctrl_model = 2'b00;
-    #(SAMPLE_MARGIN);
-    if (apb_pready !== 1'b0) begin
-      fail($sformatf("APB reset window (cycle of the falling reset): apb_pready=%b, must be 0", apb_pready));
+    if (test_mode) begin
+      enter_apb_reset();
+    end else begin
+      apb_reset_enter_time = rise_after($realtime, APB_FIRST_RISE, APB_PERIOD, SYNC_EDGES);
+      apb_reset_pending = 1'b1;
     end
-    apb_quiet = 1'b1;
+  endtask
+
+  task automatic apb_reset_assert();
+    apb_reset_assert_at(0.3);
   endtask
 
   // The release comes with the setup phase of a read, which must wait for the synchronizer.
+  // The read starts once the reset has taken effect, since one that starts earlier would
+  // rightly complete before it.
   task automatic apb_reset_release(input logic [11:0] address, input logic [31:0] expected);
     int samples;
+    wait (apb_reset_pending == 1'b0);
     @(negedge apb_pclk);
     apb_presetn = 1'b1;
     apb_release_mark = apb_cycle;
@@ -828,7 +1164,7 @@ module lfs_tb;
       end
       @(negedge apb_pclk);
     end
-    if (samples < 2) begin
+    if (samples < SYNC_EDGES) begin
       fail("APB access in the first cycle after the APB reset completed before the synchronizer released");
     end
     if (apb_pready === 1'b1 && (apb_prdata !== expected || apb_pslverr !== 1'b0)) begin
@@ -896,11 +1232,20 @@ module lfs_tb;
     if (results_first_taken != results_last_taken) begin
       fail($sformatf("%0d first result beats but %0d second beats taken", results_first_taken, results_last_taken));
     end
+    if (predicted_position != predicted_length || predicted_second) begin
+      fail($sformatf("run %s: %0d superblock(s) paired by the bench model gave no result, the first of tag %04h",
+                     test_name, predicted_length - predicted_position, predicted_tag[predicted_position]));
+    end
+    if (load_list_head != load_list_length || info_list_head != info_list_length) begin
+      fail($sformatf("run %s: the bench model holds %0d load(s) and %0d mode info(s) that were never paired",
+                     test_name, load_list_length - load_list_head, info_list_length - info_list_head));
+    end
   endtask
 
   task automatic finish_run();
     if (failures == 0 && expected_length > 0 && expected_position == expected_length) begin
-      $display("run %s: %0d result beats checked, %0d cycles", test_name, expected_position, cycle);
+      $display("run %s: %0d result beats checked, %0d loads or mode infos discarded by the bench model, %0d cycles",
+               test_name, expected_position, discards, cycle);
       $display("BENCH PASS");
     end else begin
       $display("run %s: %0d of %0d result beats received, %0d failures", test_name, expected_position, expected_length, failures);
@@ -925,9 +1270,32 @@ module lfs_tb;
   // Runs
   task automatic run_full_rate();
     plan_whole_case();
-    watchdog_limit = 4000 * case_superblocks + 20000;
+    watchdog_limit = cycle + 4000 * case_superblocks + 20000;
     open_streams();
     closing_checks();
+  endtask
+
+  // The sign-off takes at most twelve runs, so the five cases that are only played at full
+  // rate share one, one case after the other without a reset between them.
+  task automatic run_cases();
+    string names [5] = '{"lengths", "levels", "borders", "blocks", "random"};
+    int checked;
+    checked = 0;
+    foreach (names[index]) begin
+      if (index > 0) begin
+        load_case(names[index]);
+        rs_plan_length = 0;
+        rs_position = 0;
+        mi_plan_length = 0;
+        mi_position = 0;
+        expected_length = 0;
+        expected_position = 0;
+      end
+      run_full_rate();
+      checked += expected_position;
+      $display("cases: %s done at cycle %0d", names[index], cycle);
+    end
+    $display("cases: %0d result beats checked in all", checked);
   endtask
 
   task automatic run_stalls();
@@ -1076,7 +1444,7 @@ module lfs_tb;
     copy_start = mi_plan_length;
     plan_mi(3, 0, MI_BEATS, 1'b1);
     expect_result(0);
-    expect_beat(2);
+    expect_beat(2, case_tag(1));
     expect_result(3);
     watchdog_limit = 30000;
 
@@ -1130,12 +1498,12 @@ module lfs_tb;
     wait_cycles(40);
     if (rs_accept_after_release < 0 || rs_accept_after_release > core_release_mark + 32) begin
       fail($sformatf("core_reset: first rs beat after the reset not accepted within 32 cycles (%0d)", rs_accept_after_release));
-    end else if (rs_accept_after_release <= core_release_mark + 2) begin
+    end else if (rs_accept_after_release <= core_release_mark + SYNC_EDGES) begin
       fail("core_reset: rs beat accepted before the reset synchronizer released");
     end
     if (mi_accept_after_release < 0 || mi_accept_after_release > core_release_mark + 32) begin
       fail($sformatf("core_reset: first mi beat after the reset not accepted within 32 cycles (%0d)", mi_accept_after_release));
-    end else if (mi_accept_after_release <= core_release_mark + 2) begin
+    end else if (mi_accept_after_release <= core_release_mark + SYNC_EDGES) begin
       fail("core_reset: mi beat accepted before the reset synchronizer released");
     end
     $display("core_reset: first beats after the release accepted %0d (rs) and %0d (mi) cycles after it",
@@ -1359,7 +1727,7 @@ module lfs_tb;
     // Misplaced rs_first
     wait (rs_accepted >= RS_BEATS + 100 + 20);
     settle();
-    if (errors_model != 2'b01) begin
+    if (errors_model != 3'b001) begin
       fail("first_errors: bench model did not flag RS_FIRST");
     end
     check_register("ERRORS after a misplaced rs_first", ADDR_ERRORS, 32'h1);
@@ -1382,6 +1750,317 @@ module lfs_tb;
     closing_checks();
   endtask
 
+  // Tag pairing
+  // The superblocks are numbered from TAG_BASE, so the tags wrap through 0 on the way.
+  function automatic logic [15:0] plan_tag(input int index);
+    return TAG_BASE + 16'(index);
+  endfunction
+
+  // First superblock of a numbered plan whose first beats both streams took after a mark.
+  function automatic int first_after(input longint mark, input int from, input int to);
+    bit on_rs;
+    bit on_mi;
+    for (int index = from; index < to; index++) begin
+      on_rs = 1'b0;
+      on_mi = 1'b0;
+      for (int entry = 0; entry < rs_first_log_length; entry++) begin
+        if (rs_first_log_tag[entry] == plan_tag(index) && rs_first_log_cycle[entry] > mark) begin
+          on_rs = 1'b1;
+        end
+      end
+      for (int entry = 0; entry < mi_first_log_length; entry++) begin
+        if (mi_first_log_tag[entry] == plan_tag(index) && mi_first_log_cycle[entry] > mark) begin
+          on_mi = 1'b1;
+        end
+      end
+      if (on_rs && on_mi) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic run_tag_pairing();
+    int second_part_rs;
+    int second_part_mi;
+    int resume;
+    require_superblocks(8);
+
+    // Superblocks 0 to 7 for the core reset, then 8 to 11, where 9 is cut after 100 beats
+    // by the first beat of 10 and its mode info is sent in full.
+    for (int index = 0; index < 8; index++) begin
+      plan_rs_tagged(index, 0, RS_BEATS, plan_tag(index));
+      plan_mi_tagged(index, 0, MI_BEATS, 1'b1, plan_tag(index));
+    end
+    second_part_rs = rs_plan_length;
+    second_part_mi = mi_plan_length;
+    plan_rs_tagged(0, 0, RS_BEATS, plan_tag(8));
+    plan_rs_tagged(1, 0, 100, plan_tag(9));
+    plan_rs_tagged(2, 0, RS_BEATS, plan_tag(10));
+    plan_rs_tagged(3, 0, RS_BEATS, plan_tag(11));
+    for (int index = 8; index < 12; index++) begin
+      plan_mi_tagged(index - 8, 0, MI_BEATS, 1'b1, plan_tag(index));
+    end
+    expect_result_tagged(0, plan_tag(0));
+    expect_result_tagged(1, plan_tag(1));
+    watchdog_limit = 60000;
+
+    // Core reset while superblock 2 is filtered
+    // The mode info runs ahead on its own, so superblock 3's is held and 4's has begun.
+    rs_limit = second_part_rs;
+    mi_limit = second_part_mi;
+    res_limit = NO_LIMIT;
+    wait (rs_accepted >= 3 * RS_BEATS);
+    wait_cycles(300);
+    if (!rs_valid || !mi_valid || mi_accepted <= 4 * MI_BEATS || expected_position != 4) begin
+      fail($sformatf("tag_pairing: expected both streams pending, mode info 3 complete and 4 begun, results 0 and 1 taken at the reset: rs_valid=%b mi_valid=%b, %0d mode-info beats, %0d result beats",
+                     rs_valid, mi_valid, mi_accepted, expected_position));
+    end
+    $display("tag_pairing: core reset at cycle %0d with superblock 3 beat %0d and superblock 4 mode-info beat %0d pending",
+             cycle, rs_position - 3 * RS_BEATS, mi_position - 4 * MI_BEATS);
+    core_reset_assert();
+    wait_cycles(20);
+    core_reset_release();
+
+    // Results resume at the first superblock carried by both streams after the reset.
+    resume = -1;
+    while (resume < 0) begin
+      wait_cycles(20);
+      resume = first_after(core_release_mark, 2, 8);
+    end
+    $display("tag_pairing: first superblock whose first beats both streams took after the release: %0d (tag %04h)",
+             resume, plan_tag(resume));
+    for (int index = resume; index < 8; index++) begin
+      expect_result_tagged(index, plan_tag(index));
+    end
+    wait_results();
+    wait (rs_position >= second_part_rs && !rs_busy && mi_position >= second_part_mi && !mi_busy);
+    settle();
+    if (errors_model != 3'b100) begin
+      fail($sformatf("tag_pairing: bench model shows ERRORS %03b after the core reset, expected TAG alone", errors_model));
+    end
+    check_register("ERRORS after the core reset", ADDR_ERRORS, 32'h4);
+
+    apb_write(ADDR_CTRL, CTRL_CLEAR_ERRORS, 1'b0);
+    settle();
+    check_register("ERRORS with CLEAR_ERRORS", ADDR_ERRORS, 32'h0);
+    apb_write(ADDR_CTRL, 32'h0, 1'b0);
+
+    // Misplaced rs_first
+    // The load restarts with superblock 10 while the buffer holds the mode info of 9.
+    expect_result_tagged(0, plan_tag(8));
+    expect_result_tagged(2, plan_tag(10));
+    expect_result_tagged(3, plan_tag(11));
+    rs_limit = NO_LIMIT;
+    mi_limit = NO_LIMIT;
+    wait (rs_accepted >= 8 * RS_BEATS + RS_BEATS + 100 + 1);
+    if (mi_accepted < 10 * MI_BEATS) begin
+      fail($sformatf("tag_pairing: mode info of superblock 9 not complete when the load restarted (%0d beats)", mi_accepted - 9 * MI_BEATS));
+    end
+    closing_checks();
+    if (errors_model != 3'b101) begin
+      fail($sformatf("tag_pairing: bench model shows ERRORS %03b after the misplaced rs_first, expected TAG and RS_FIRST", errors_model));
+    end
+    check_register("ERRORS after the misplaced rs_first", ADDR_ERRORS, 32'h5);
+  endtask
+
+  // Left levels from the previous result
+  // Each header is taken while the superblock before it is filtered, before its result is
+  // back. After a core reset the first superblock must use beat 1 again.
+  task automatic run_left_previous();
+    int early;
+    require_superblocks(6);
+    plan_whole_case();
+    watchdog_limit = 60000;
+    open_streams();
+    wait_results();
+    wait_streams_done();
+    early = 0;
+    for (int sb = 1; sb < case_superblocks; sb++) begin
+      $display("left_previous: mode info of superblock %0d complete at cycle %0d, result of %0d offered at %0d",
+               sb, info_list_cycle[sb], sb - 1, result_offer_cycle[sb-1]);
+      if (info_list_cycle[sb] < result_offer_cycle[sb-1]) begin
+        early++;
+      end
+    end
+    if (early != case_superblocks - 1) begin
+      fail("left_previous: a mode info was not complete before the previous result, so the prefetch was not tested");
+    end
+
+    wait_cycles(100);
+    core_reset_assert();
+    wait_cycles(20);
+    core_reset_release();
+    for (int sb = 0; sb < 3; sb++) begin
+      plan_rs(sb, 0, RS_BEATS);
+      plan_mi(sb, 0, MI_BEATS, 1'b1);
+      expect_result(sb);
+    end
+    closing_checks();
+  endtask
+
+  // Result FIFO under a long stall
+  // Results 0 and 1 are taken and superblock 2 is in flight when res_ready falls, so one
+  // of the two places is free. Superblocks 2 and 3 fill both, and no further load may
+  // start until results are taken.
+  task automatic run_result_stall();
+    require_superblocks(8);
+    plan_whole_case();
+    watchdog_limit = 60000;
+    rs_limit = NO_LIMIT;
+    mi_limit = NO_LIMIT;
+    res_limit = 4;
+    wait (res_taken >= 4);
+    $display("result_stall: res_ready held at 0 from cycle %0d", cycle);
+    wait_cycles(50);
+    if (rs_accepted <= 2 * RS_BEATS + 5 || rs_accepted > 3 * RS_BEATS + 5) begin
+      fail($sformatf("result_stall: expected superblock 2 loading and 3 not at the stall, %0d beats taken", rs_accepted));
+    end
+    wait_cycles(3 * 2400);
+    $display("result_stall: after %0d cycles of stall, %0d rs beats and %0d mode-info beats taken, res_valid=%b",
+             3 * 2400 + 50, rs_accepted, mi_accepted, res_valid);
+    if (rs_accepted > 4 * RS_BEATS + 5) begin
+      fail($sformatf("result_stall: superblock 4 loaded with no room for its result (%0d rs beats taken)", rs_accepted));
+    end
+    if (!rs_valid || !mi_valid || res_valid !== 1'b1) begin
+      fail($sformatf("result_stall: expected beats pending on every stream, rs_valid=%b mi_valid=%b res_valid=%b",
+                     rs_valid, mi_valid, res_valid));
+    end
+    res_limit = NO_LIMIT;
+    closing_checks();
+  endtask
+
+  // Reset edges
+  // The pin falls off the clock edge. The handshake outputs must not move with it, and
+  // must be 0 just after the rising edge where the reset takes effect.
+  task automatic core_reset_at_fraction(input real fraction, input string label);
+    logic [2:0] at_edge;
+    core_reset_assert_at(fraction);
+    $display("reset_edges: %s: rst_n falls at %0t, reset from the rising edge at %0t, rs_ready mi_ready res_valid %03b",
+             label, $realtime, core_reset_enter_time, outputs_at_fall);
+    if (outputs_at_fall !== 3'b111 || !rs_valid || !mi_valid || res_ready) begin
+      fail($sformatf("reset_edges: %s: expected every stream busy at the fall, rs_valid=%b mi_valid=%b res_ready=%b, outputs %03b",
+                     label, rs_valid, mi_valid, res_ready, outputs_at_fall));
+    end
+    #(0.001);
+    if ({rs_ready, mi_ready, res_valid} !== outputs_at_fall) begin
+      fail($sformatf("reset_edges: %s: handshake outputs went from %03b to %03b with the pin", label, outputs_at_fall,
+                     {rs_ready, mi_ready, res_valid}));
+    end
+    #(core_reset_enter_time - $realtime - 0.001);
+    at_edge = {rs_ready, mi_ready, res_valid};
+    #(0.002);
+    if ({rs_ready, mi_ready, res_valid} !== 3'b000) begin
+      fail($sformatf("reset_edges: %s: handshake outputs %03b just after rising edge %0d, expected 000", label, SYNC_EDGES,
+                     {rs_ready, mi_ready, res_valid}));
+    end
+    $display("reset_edges: %s: outputs %03b just before rising edge %0d and 000 after it", label, at_edge, SYNC_EDGES);
+  endtask
+
+  task automatic apb_reset_at_fraction(input real fraction, input string label);
+    apb_reset_assert_at(fraction);
+    $display("reset_edges: %s: apb_presetn falls at %0t, reset from the rising edge at %0t", label, $realtime, apb_reset_enter_time);
+    #(0.001);
+    if (apb_pready !== pready_at_fall || pready_at_fall !== 1'b1) begin
+      fail($sformatf("reset_edges: %s: apb_pready went from %b to %b with the pin", label, pready_at_fall, apb_pready));
+    end
+    #(apb_reset_enter_time - $realtime - 0.001);
+    if (apb_pready !== 1'b1) begin
+      fail($sformatf("reset_edges: %s: apb_pready is %b just before rising edge %0d", label, apb_pready, SYNC_EDGES));
+    end
+    #(0.002);
+    if (apb_pready !== 1'b0) begin
+      fail($sformatf("reset_edges: %s: apb_pready is %b just after rising edge %0d", label, apb_pready, SYNC_EDGES));
+    end
+  endtask
+
+  // A result waits on res_ while a load runs, and the mode info that the run held back
+  // until then is released, so that both streams are transferring when the pin falls.
+  task automatic wait_all_pending();
+    while (!(res_valid === 1'b1 && !res_ready && rs_valid && rs_ready === 1'b1)) begin
+      wait_cycles(1);
+    end
+    mi_limit = NO_LIMIT;
+    while (!(mi_valid && mi_ready === 1'b1 && rs_valid && rs_ready === 1'b1 && res_valid === 1'b1)) begin
+      wait_cycles(1);
+    end
+  endtask
+
+  task automatic run_reset_edges();
+    logic [31:0] value;
+    logic error;
+    require_superblocks(4);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int sb = 0; sb < 4; sb++) begin
+        plan_rs(sb, 0, RS_BEATS);
+        plan_mi(sb, 0, MI_BEATS, 1'b1);
+      end
+    end
+    expect_result(2);
+    expect_result(3);
+    expect_result(3);
+    watchdog_limit = 40000;
+    rs_limit = NO_LIMIT;
+    mi_limit = 2 * MI_BEATS;
+    res_limit = 0;
+
+    // Core reset a quarter period after a rising edge
+    wait_all_pending();
+    core_reset_at_fraction(0.25, "quarter period after an edge");
+    wait_cycles(30);
+    rs_jump = 2 * RS_BEATS;
+    mi_jump = 2 * MI_BEATS;
+    mi_limit = 6 * MI_BEATS;
+    res_limit = res_taken + 4;
+    core_reset_release();
+    wait_cycles(40);
+    if (rs_accept_after_release <= core_release_mark + SYNC_EDGES || rs_accept_after_release > core_release_mark + 32
+        || mi_accept_after_release <= core_release_mark + SYNC_EDGES || mi_accept_after_release > core_release_mark + 32) begin
+      fail($sformatf("reset_edges: first beats offered after the release taken %0d (rs) and %0d (mi) cycles after it, expected %0d to 32",
+                     rs_accept_after_release - core_release_mark, mi_accept_after_release - core_release_mark, SYNC_EDGES + 1));
+    end
+    $display("reset_edges: beats offered from the release taken %0d (rs) and %0d (mi) cycles after it",
+             rs_accept_after_release - core_release_mark, mi_accept_after_release - core_release_mark);
+
+    // Core reset just before a rising edge, after the bench has sampled it
+    wait (expected_position >= 4);
+    wait_all_pending();
+    core_reset_at_fraction(1.0 - 0.4 * SAMPLE_MARGIN / period, "just before an edge");
+    wait_cycles(30);
+    rs_jump = 7 * RS_BEATS;
+    mi_jump = 7 * MI_BEATS;
+    res_limit = NO_LIMIT;
+    core_reset_release();
+    wait_cycles(40);
+    if (rs_accept_after_release <= core_release_mark + SYNC_EDGES || rs_accept_after_release > core_release_mark + 32
+        || mi_accept_after_release <= core_release_mark + SYNC_EDGES || mi_accept_after_release > core_release_mark + 32) begin
+      fail($sformatf("reset_edges: first beats offered after the release taken %0d (rs) and %0d (mi) cycles after it, expected %0d to 32",
+                     rs_accept_after_release - core_release_mark, mi_accept_after_release - core_release_mark, SYNC_EDGES + 1));
+    end
+    wait_results();
+
+    // APB reset a quarter period after a rising edge, then an access in the first cycle after it
+    apb_write(ADDR_CTRL, CTRL_CLEAR_ERRORS, 1'b0);
+    apb_reset_at_fraction(0.25, "APB, quarter period after an edge");
+    repeat (3) @(negedge apb_pclk);
+    apb_presetn = 1'b1;
+    apb_release_mark = apb_cycle;
+    apb_releasing = 1'b1;
+    wait (apb_quiet == 1'b0);
+    apb_access(1'b0, ADDR_CTRL, 32'h0, value, error);
+    if (value !== 32'h0 || error !== 1'b0) begin
+      fail($sformatf("reset_edges: CTRL read in the first cycle after the APB reset gave %08h, pslverr %b", value, error));
+    end
+    $display("reset_edges: CTRL read from the first cycle after the APB reset gave %08h without wait states", value);
+
+    // APB reset just before a rising edge, with an access that waits for the release
+    apb_write(ADDR_CTRL, CTRL_CLEAR_ERRORS, 1'b0);
+    apb_reset_at_fraction(1.0 - 0.4 * SAMPLE_MARGIN / APB_PERIOD, "APB, just before an edge");
+    repeat (3) @(negedge apb_pclk);
+    apb_reset_release(ADDR_CTRL, 32'h0);
+    closing_checks();
+  endtask
+
   // Clocks
   task automatic core_clock_loop();
     forever begin
@@ -1391,7 +2070,7 @@ module lfs_tb;
   endtask
 
   task automatic apb_clock_loop();
-    #(3.3);
+    #(APB_FIRST_RISE);
     forever begin
       apb_pclk = ~apb_pclk;
       #(APB_PERIOD / 2.0);
@@ -1447,6 +2126,9 @@ module lfs_tb;
     expected_length = 0;
     expected_position = 0;
     outputs_judged = 1'b0;
+    core_reset_pending = 1'b0;
+    core_reset_enter_time = 0.0;
+    outputs_at_fall = '0;
     core_quiet = 1'b0;
     core_release_request = 1'b0;
     core_releasing = 1'b0;
@@ -1454,19 +2136,44 @@ module lfs_tb;
     rs_accept_after_release = -1;
     mi_accept_after_release = -1;
     core_reset_time = 0.0;
+    apb_reset_pending = 1'b0;
+    apb_reset_enter_time = 0.0;
+    pready_at_fall = 1'b0;
     apb_quiet = 1'b0;
     apb_releasing = 1'b0;
     apb_cycle = 0;
     apb_release_mark = 0;
     apb_done_time = 0.0;
     ctrl_model = 2'b00;
-    errors_model = 2'b00;
+    errors_model = 3'b000;
     errors_history_length = 0;
     loads_done = 0;
     results_first_taken = 0;
     results_last_taken = 0;
     current_first_cycle = 0;
     results_offered = 0;
+    load_sb = 0;
+    load_tag = '0;
+    load_next_line = 0;
+    load_pure = 1'b0;
+    info_sb = 0;
+    info_tag = '0;
+    info_next_line = 0;
+    info_pure = 1'b0;
+    load_list_length = 0;
+    load_list_head = 0;
+    info_list_length = 0;
+    info_list_head = 0;
+    predicted_length = 0;
+    predicted_position = 0;
+    predicted_second = 1'b0;
+    last_paired_sb = -1;
+    discards = 0;
+    rs_first_log_length = 0;
+    mi_first_log_length = 0;
+    rs_driven_line = 0;
+    mi_driven_line = 0;
+    rs_tag = '0;
     failures = 0;
     watchdog_limit = 100000;
 
@@ -1499,11 +2206,15 @@ module lfs_tb;
     // Case for the run
     case (test_name)
       "lengths", "levels", "borders", "blocks", "random", "workload": load_case(test_name);
+      "cases": load_case("lengths");
       "stalls", "core_reset": load_case("random");
       "mi_order": load_case("borders");
       "apb_reset": load_case("blocks");
       "apb": load_case("lengths");
       "first_errors": load_case("levels");
+      "tag_pairing", "result_stall": load_case("workload");
+      "left_previous": load_case("row");
+      "reset_edges": load_case("random");
       default: begin
         fail($sformatf("unknown run +test=%s", test_name));
         finish_run();
@@ -1522,6 +2233,7 @@ module lfs_tb;
 
     case (test_name)
       "lengths", "levels", "borders", "blocks", "random": run_full_rate();
+      "cases": run_cases();
       "workload": run_workload();
       "stalls": run_stalls();
       "mi_order": run_mi_order();
@@ -1529,6 +2241,10 @@ module lfs_tb;
       "apb_reset": run_apb_reset();
       "apb": run_apb();
       "first_errors": run_first_errors();
+      "tag_pairing": run_tag_pairing();
+      "left_previous": run_left_previous();
+      "result_stall": run_result_stall();
+      "reset_edges": run_reset_edges();
       default: ;
     endcase
     finish_run();

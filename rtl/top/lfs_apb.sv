@@ -11,10 +11,12 @@ module lfs_apb #(
 
   input  logic        load_begin,
   input  logic        load_done,
+  input  logic        load_dropped,
   input  logic        result_pushed,
   input  logic        result_sent,
   input  logic        rs_first_error,
   input  logic        mi_first_error,
+  input  logic        tag_error,
   output logic        hold,
 
   input  logic        apb_pclk,
@@ -41,6 +43,7 @@ module lfs_apb #(
   logic        held;
   logic        rs_first_flag;
   logic        mi_first_flag;
+  logic        tag_flag;
   logic [15:0] loaded_count;
   logic [15:0] done_count;
   logic [15:0] loaded_gray;
@@ -51,11 +54,12 @@ module lfs_apb #(
   logic        clear_errors;
 
   logic [1:0]  ctrl;
-  logic [35:0] core_state;
+  logic [36:0] core_state;
   logic        apb_busy;
   logic        apb_held;
   logic        apb_rs_first;
   logic        apb_mi_first;
+  logic        apb_tag;
   logic [15:0] apb_loaded_gray;
   logic [15:0] apb_done_gray;
   logic [15:0] apb_loaded;
@@ -92,21 +96,24 @@ module lfs_apb #(
       held <= 1'b0;
       rs_first_flag <= 1'b0;
       mi_first_flag <= 1'b0;
+      tag_flag <= 1'b0;
       loaded_count <= '0;
       done_count <= '0;
       loaded_gray <= '0;
       done_gray <= '0;
     end else begin
-      in_flight <= in_flight + {1'b0, load_begin} - {1'b0, result_pushed};
+      in_flight <= in_flight + {1'b0, load_begin} - {1'b0, result_pushed} - {1'b0, load_dropped};
       busy <= (in_flight != 2'd0);
       held <= hold && (in_flight == 2'd0);
 
       if (clear_errors) begin
         rs_first_flag <= 1'b0;
         mi_first_flag <= 1'b0;
+        tag_flag <= 1'b0;
       end else begin
         rs_first_flag <= rs_first_flag | rs_first_error;
         mi_first_flag <= mi_first_flag | mi_first_error;
+        tag_flag <= tag_flag | tag_error;
       end
 
       // Gray copies change one bit at a time, so the APB side never sees a mixed value.
@@ -123,14 +130,14 @@ module lfs_apb #(
 
   // crossing to the APB domain
   lfs_sync #(
-    .WIDTH (36)
+    .WIDTH (37)
   ) u_state_sync (
     .clk      (apb_pclk),
-    .async_in ({busy, held, rs_first_flag, mi_first_flag, loaded_gray, done_gray}),
+    .async_in ({busy, held, tag_flag, rs_first_flag, mi_first_flag, loaded_gray, done_gray}),
     .sync_out (core_state)
   );
 
-  assign {apb_busy, apb_held, apb_rs_first, apb_mi_first, apb_loaded_gray, apb_done_gray} = core_state;
+  assign {apb_busy, apb_held, apb_tag, apb_rs_first, apb_mi_first, apb_loaded_gray, apb_done_gray} = core_state;
 
   // Gray to binary
   always_comb begin
@@ -152,7 +159,7 @@ module lfs_apb #(
         writable = 1'b1;
       end
       ADDR_STATUS: read_value = {30'd0, apb_held, apb_busy};
-      ADDR_ERRORS: read_value = {30'd0, apb_mi_first, apb_rs_first};
+      ADDR_ERRORS: read_value = {29'd0, apb_tag, apb_mi_first, apb_rs_first};
       ADDR_SB_LOADED: read_value = {16'd0, apb_loaded};
       ADDR_SB_DONE: read_value = {16'd0, apb_done};
       default: mapped = 1'b0;

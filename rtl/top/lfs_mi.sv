@@ -7,7 +7,7 @@ module lfs_mi #(
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
-  input  logic                            handshake_rst_n,
+  input  logic                            early_rst_n,
   input  logic                            scan_en,
 
   input  logic                            mi_valid,
@@ -27,6 +27,7 @@ module lfs_mi #(
   output logic [2:0]                      sharpness,
   output logic                            left_border,
   output logic                            top_border,
+  output logic                            left_previous,
   output logic [3:0]                      valid_columns_m1,
   output logic [3:0]                      valid_rows_m1,
   output logic [15:0]                     tag,
@@ -55,6 +56,7 @@ module lfs_mi #(
     logic [2:0]  sharpness;
     logic        left_border;
     logic        top_border;
+    logic        left_previous;
     logic [3:0]  valid_columns_m1;
     logic [3:0]  valid_rows_m1;
     logic [15:0] tag;
@@ -102,7 +104,7 @@ module lfs_mi #(
   ) u_skid (
     .clk             (clk),
     .rst_n           (rst_n),
-    .handshake_rst_n (handshake_rst_n),
+    .early_rst_n     (early_rst_n),
     .scan_en         (scan_en),
     .in_valid        (mi_valid),
     .in_ready        (mi_ready),
@@ -191,6 +193,7 @@ module lfs_mi #(
           frame_header[buffer].sharpness <= stage_data[34:32];
           frame_header[buffer].left_border <= stage_data[36];
           frame_header[buffer].top_border <= stage_data[37];
+          frame_header[buffer].left_previous <= stage_data[38];
           frame_header[buffer].valid_columns_m1 <= stage_data[43:40];
           frame_header[buffer].valid_rows_m1 <= stage_data[47:44];
           frame_header[buffer].tag <= stage_data[63:48];
@@ -245,6 +248,7 @@ module lfs_mi #(
   assign sharpness = frame_header[read_buffer].sharpness;
   assign left_border = frame_header[read_buffer].left_border;
   assign top_border = frame_header[read_buffer].top_border;
+  assign left_previous = frame_header[read_buffer].left_previous;
   assign valid_columns_m1 = frame_header[read_buffer].valid_columns_m1;
   assign valid_rows_m1 = frame_header[read_buffer].valid_rows_m1;
   assign tag = frame_header[read_buffer].tag;

@@ -9,18 +9,20 @@ module lfs_rx #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
-  input  logic                      handshake_rst_n,
+  input  logic                      early_rst_n,
   input  logic                      scan_en,
 
   input  logic                      rs_valid,
   output logic                      rs_ready,
   input  logic                      rs_first,
+  input  logic [15:0]               rs_tag,
   input  logic [319:0]              rs_data,
 
   input  logic                      hold,
   input  logic                      load_start,
   output logic                      load_begin,
   output logic                      load_done,
+  output logic [15:0]               load_tag,
   output logic                      first_error,
 
   output logic [COLUMNS-1:0]        column_valid,
@@ -32,8 +34,9 @@ module lfs_rx #(
   localparam int BEATS = 480;
 
   logic         head_valid;
-  logic [320:0] head;
+  logic [336:0] head;
   logic         head_first;
+  logic [15:0]  head_tag;
   logic         pop;
   logic         drop;
   logic         forward;
@@ -49,21 +52,22 @@ module lfs_rx #(
   logic [319:0] broadcast_data;
 
   lfs_skid #(
-    .WIDTH (321)
+    .WIDTH (337)
   ) u_skid (
     .clk             (clk),
     .rst_n           (rst_n),
-    .handshake_rst_n (handshake_rst_n),
+    .early_rst_n     (early_rst_n),
     .scan_en         (scan_en),
     .in_valid        (rs_valid),
     .in_ready        (rs_ready),
-    .in_data         ({rs_first, rs_data}),
+    .in_data         ({rs_tag, rs_first, rs_data}),
     .out_valid       (head_valid),
     .out_data        (head),
     .out_pop         (pop)
   );
 
   assign head_first = head[320];
+  assign head_tag = head[336:321];
 
   // beat decisions
   // HOLD keeps a granted load from taking its first beat.
@@ -98,6 +102,13 @@ module lfs_rx #(
       if (forward && head_first) begin
         hunting <= 1'b0;
       end
+    end
+  end
+
+  // tag of the load, from its first beat
+  always_ff @(posedge clk) begin
+    if (forward && head_first) begin
+      load_tag <= head_tag;
     end
   end
 

@@ -7,7 +7,7 @@ module lfs_sel #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
-  input  logic                         handshake_rst_n,
+  input  logic                         early_rst_n,
 
   input  logic [NUM_LANES-1:0]         err_valid,
   input  logic [NUM_LANES-1:0][32:0]   err_luma,
@@ -16,8 +16,10 @@ module lfs_sel #(
 
   input  logic                         sums_expected,
   input  logic [15:0]                  result_tag,
-  output logic                         sums_received,
   output logic                         result_pushed,
+  output logic [3:0]                   winner_luma,
+  output logic [3:0]                   winner_cb,
+  output logic [3:0]                   winner_cr,
   output logic                         result_sent,
 
   output logic                         res_valid,
@@ -35,6 +37,7 @@ module lfs_sel #(
   logic [NUM_LANES-1:0][30:0]  cb_sum;
   logic [NUM_LANES-1:0][30:0]  cr_sum;
   logic [15:0]                 tag;
+  logic                        sums_received;
 
   logic                        scanning;
   logic [INDEX_BITS-1:0]       candidate;
@@ -52,9 +55,6 @@ module lfs_sel #(
   logic [32:0]                 best_luma;
   logic [30:0]                 best_cb;
   logic [30:0]                 best_cr;
-  logic [INDEX_BITS-1:0]       winner_luma;
-  logic [INDEX_BITS-1:0]       winner_cb;
-  logic [INDEX_BITS-1:0]       winner_cr;
   logic [1:0]                  packing;
 
   logic                        push;
@@ -218,7 +218,9 @@ module lfs_sel #(
       if (take) begin
         read_pointer <= read_pointer + 3'd1;
       end
-      if (output_load) begin
+      if (!early_rst_n) begin
+        output_valid <= 1'b0;
+      end else if (output_load) begin
         output_valid <= stored;
       end
     end
@@ -239,7 +241,8 @@ module lfs_sel #(
     end
   end
 
-  // gated by the reset pin, as the stream readies
-  assign res_valid = output_valid & handshake_rst_n;
+  // The output register clears with the reset one cycle ahead, so valid falls at
+  // the same edge as the synchronized reset.
+  assign res_valid = output_valid;
 
 endmodule

@@ -3,7 +3,9 @@
 // vertical pass (luma, Cb, Cr) and the horizontal pass in the same order, with
 // pipe 0 on even rows (columns) and pipe 1 on odd ones. Commands are planned
 // four cycles ahead, so that each edge's records can be read from the mode-info
-// macro and its filter length decided before the read command leaves.
+// macro and its filter length decided before the read command leaves. A load
+// and a mode info go ahead together only with equal tags, and the older of two
+// unequal ones is dropped.
 module lfs_seq #(
   parameter int NUM_LANES = 6
 ) (
@@ -15,6 +17,9 @@ module lfs_seq #(
 
   output logic                            load_start,
   input  logic                            load_done,
+  input  logic [15:0]                     load_tag,
+  output logic                            load_dropped,
+  output logic                            tag_error,
 
   input  logic                            current_full,
   output logic                            current_release,
@@ -25,6 +30,7 @@ module lfs_seq #(
   input  logic [2:0]                      sharpness,
   input  logic                            left_border,
   input  logic                            top_border,
+  input  logic                            left_previous,
   input  logic [3:0]                      valid_columns_m1,
   input  logic [3:0]                      valid_rows_m1,
   input  logic [15:0]                     tag,
@@ -39,7 +45,10 @@ module lfs_seq #(
   output logic [6:0]                      record_addr,
   input  logic [63:0]                     record_data,
 
-  input  logic                            sums_received,
+  input  logic                            result_pushed,
+  input  logic [3:0]                      winner_luma,
+  input  logic [3:0]                      winner_cb,
+  input  logic [3:0]                      winner_cr,
   input  logic                            result_sent,
   output logic                            sums_expected,
   output logic [15:0]                     result_tag,
@@ -116,6 +125,10 @@ module lfs_seq #(
 
   phase_t      phase;
   logic        loaded;
+  logic        matched;
+  logic        tag_check;
+  logic [15:0] tag_distance;
+  logic        header_older;
   logic        levels_set;
   logic [4:0]  settle;
   logic [1:0]  reserved;
@@ -135,6 +148,14 @@ module lfs_seq #(
   logic [5:0]  frame_above_cr;
   logic        frame_left_border;
   logic        frame_top_border;
+  logic        frame_left_previous;
+  logic        prior_valid;
+  logic [5:0]  prior_luma;
+  logic [5:0]  prior_cb;
+  logic [5:0]  prior_cr;
+  logic [5:0]  chosen_left_luma;
+  logic [5:0]  chosen_left_cb;
+  logic [5:0]  chosen_left_cr;
   logic [3:0]  frame_columns_m1;
   logic [3:0]  frame_rows_m1;
 
@@ -202,6 +223,9 @@ module lfs_seq #(
     if (!rst_n) begin
       phase <= PHASE_IDLE;
       loaded <= 1'b0;
+      matched <= 1'b0;
+      load_dropped <= 1'b0;
+      tag_error <= 1'b0;
       header_taken <= 1'b0;
       levels_set <= 1'b0;
       settle <= '0;
@@ -213,6 +237,8 @@ module lfs_seq #(
       load_start <= 1'b0;
       current_release <= 1'b0;
       sums_expected <= 1'b0;
+      load_dropped <= 1'b0;
+      tag_error <= 1'b0;
 
       case (phase)
         PHASE_IDLE: begin
@@ -220,6 +246,7 @@ module lfs_seq #(
             phase <= PHASE_LOAD;
             load_start <= 1'b1;
             loaded <= 1'b0;
+            matched <= 1'b0;
             header_taken <= 1'b0;
             levels_set <= 1'b0;
             settle <= '0;
@@ -229,7 +256,7 @@ module lfs_seq #(
           if (load_done) begin
             loaded <= 1'b1;
           end
-          if (current_full) begin
+          if (current_full && !current_release) begin
             header_taken <= 1'b1;
           end
           if (header_taken) begin
@@ -237,6 +264,25 @@ module lfs_seq #(
           end
           if (levels_set && (settle != 5'(SETTLE_CYCLES))) begin
             settle <= settle + 5'd1;
+          end
+
+          // Unequal tags drop the older side: the mode info gives up its buffer,
+          // or the load is taken again from the stream.
+          if (tag_check) begin
+            if (load_tag == result_tag) begin
+              matched <= 1'b1;
+            end else if (header_older) begin
+              current_release <= 1'b1;
+              header_taken <= 1'b0;
+              levels_set <= 1'b0;
+              settle <= '0;
+              tag_error <= 1'b1;
+            end else begin
+              loaded <= 1'b0;
+              load_start <= 1'b1;
+              load_dropped <= 1'b1;
+              tag_error <= 1'b1;
+            end
           end
           if (run_start) begin
             phase <= PHASE_RUN;
@@ -249,8 +295,10 @@ module lfs_seq #(
             sums_expected <= 1'b1;
           end
         end
+        // The next load waits until this result is in the FIFO, whose winners
+        // give the next superblock its left levels.
         default: begin
-          if (sums_received) begin
+          if (result_pushed) begin
             phase <= PHASE_IDLE;
           end
         end
@@ -265,11 +313,16 @@ module lfs_seq #(
     end
   end
 
-  assign run_start = (phase == PHASE_LOAD) && loaded && levels_set && (settle == 5'(SETTLE_CYCLES));
+  assign run_start = (phase == PHASE_LOAD) && loaded && matched && levels_set && (settle == 5'(SETTLE_CYCLES));
+
+  // tag pairing
+  assign tag_check = (phase == PHASE_LOAD) && loaded && header_taken && !matched && !current_release;
+  assign tag_distance = load_tag - result_tag;
+  assign header_older = !tag_distance[15] && (tag_distance != 16'd0);
 
   // header of the superblock
   always_ff @(posedge clk) begin
-    if ((phase == PHASE_LOAD) && current_full && !header_taken) begin
+    if ((phase == PHASE_LOAD) && current_full && !current_release && !header_taken) begin
       frame_base_luma_v <= base_luma_v;
       frame_base_luma_h <= base_luma_h;
       frame_base_cb <= base_cb;
@@ -283,12 +336,46 @@ module lfs_seq #(
       frame_above_cr <= above_cr;
       frame_left_border <= left_border;
       frame_top_border <= top_border;
+      frame_left_previous <= left_previous;
       frame_columns_m1 <= valid_columns_m1;
       frame_rows_m1 <= valid_rows_m1;
       lvl_sharpness <= sharpness;
       result_tag <= tag;
     end
   end
+
+  // final levels of the last result
+  // The lanes still hold that superblock's levels when its result is pushed.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prior_valid <= 1'b0;
+    end else if (result_pushed) begin
+      prior_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_pushed) begin
+      prior_luma <= '0;
+      prior_cb <= '0;
+      prior_cr <= '0;
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        if (winner_luma == 4'(lane)) begin
+          prior_luma <= lvl_luma_v[lane];
+        end
+        if (winner_cb == 4'(lane)) begin
+          prior_cb <= lvl_cb[lane];
+        end
+        if (winner_cr == 4'(lane)) begin
+          prior_cr <= lvl_cr[lane];
+        end
+      end
+    end
+  end
+
+  assign chosen_left_luma = (frame_left_previous && prior_valid) ? prior_luma : frame_left_luma;
+  assign chosen_left_cb = (frame_left_previous && prior_valid) ? prior_cb : frame_left_cb;
+  assign chosen_left_cr = (frame_left_previous && prior_valid) ? prior_cr : frame_left_cr;
 
   // levels of each lane
   // They change only here, at least SETTLE_CYCLES before the first read command.
@@ -300,9 +387,9 @@ module lfs_seq #(
         lvl_cb[lane] <= cb_off ? 6'd0 : clip_level(frame_base_cb, frame_delta[lane][2]);
         lvl_cr[lane] <= cr_off ? 6'd0 : clip_level(frame_base_cr, frame_delta[lane][3]);
       end
-      lvl_left_luma <= luma_off ? 6'd0 : frame_left_luma;
-      lvl_left_cb <= cb_off ? 6'd0 : frame_left_cb;
-      lvl_left_cr <= cr_off ? 6'd0 : frame_left_cr;
+      lvl_left_luma <= luma_off ? 6'd0 : chosen_left_luma;
+      lvl_left_cb <= cb_off ? 6'd0 : chosen_left_cb;
+      lvl_left_cr <= cr_off ? 6'd0 : chosen_left_cr;
       lvl_above_luma <= luma_off ? 6'd0 : frame_above_luma;
       lvl_above_cb <= cb_off ? 6'd0 : frame_above_cb;
       lvl_above_cr <= cr_off ? 6'd0 : frame_above_cr;

@@ -4,7 +4,7 @@ module lfs_skid #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             handshake_rst_n,
+  input  logic             early_rst_n,
   input  logic             scan_en,
 
   input  logic             in_valid,
@@ -48,18 +48,17 @@ module lfs_skid #(
   // registered ready is still high.
   assign room_needed = {1'b0, count} + {3'b000, accepted} + {3'b000, ready_q};
 
+  // Ready also takes the reset one cycle ahead, so it falls at the same edge as
+  // the synchronized reset and drives the pin straight from its flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= (room_needed < 4'(DEPTH));
+      ready_q <= early_rst_n && (room_needed < 4'(DEPTH));
     end
   end
 
-  // The ready pin is gated by the reset pin itself, which falls with the
-  // synchronized reset while ready_q stays 0 until the synchronizer releases.
-  // This keeps the synchronizer's slow reset flop off the port path.
-  assign in_ready = ready_q & handshake_rst_n;
+  assign in_ready = ready_q;
 
   // storage
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry

@@ -7,6 +7,7 @@ module lfs_top #(
   input  logic                       rs_valid,
   output logic                       rs_ready,
   input  logic                       rs_first,
+  input  logic [15:0]                rs_tag,
   input  logic [319:0]               rs_data,
   input  logic                       mi_valid,
   output logic                       mi_ready,
@@ -35,6 +36,7 @@ module lfs_top #(
   localparam int COLUMNS = (NUM_LANES + 1) / 2;
 
   logic                             core_rst_n;
+  logic                             core_early_rst_n;
   logic                             apb_rst_n;
 
   logic [COLUMNS-1:0]               column_valid;
@@ -44,6 +46,9 @@ module lfs_top #(
   logic                             load_start;
   logic                             load_begin;
   logic                             load_done;
+  logic [15:0]                      load_tag;
+  logic                             load_dropped;
+  logic                             tag_error;
   logic                             rs_first_error;
 
   logic                             mi_first_error;
@@ -56,6 +61,7 @@ module lfs_top #(
   logic [2:0]                       sharpness;
   logic                             left_border;
   logic                             top_border;
+  logic                             left_previous;
   logic [3:0]                       valid_columns_m1;
   logic [3:0]                       valid_rows_m1;
   logic [15:0]                      tag;
@@ -73,7 +79,9 @@ module lfs_top #(
   logic                             hold;
   logic                             sums_expected;
   logic [15:0]                      result_tag;
-  logic                             sums_received;
+  logic [3:0]                       winner_luma;
+  logic [3:0]                       winner_cb;
+  logic [3:0]                       winner_cr;
   logic                             result_pushed;
   logic                             result_sent;
 
@@ -112,14 +120,16 @@ module lfs_top #(
     .clk         (clk),
     .async_rst_n (rst_n),
     .test_mode   (test_mode),
-    .sync_rst_n  (core_rst_n)
+    .sync_rst_n  (core_rst_n),
+    .early_rst_n (core_early_rst_n)
   );
 
   lfs_reset_sync u_apb_reset (
     .clk         (apb_pclk),
     .async_rst_n (apb_presetn),
     .test_mode   (test_mode),
-    .sync_rst_n  (apb_rst_n)
+    .sync_rst_n  (apb_rst_n),
+    .early_rst_n ()
   );
 
   assign apb_pready = apb_rst_n;
@@ -130,16 +140,18 @@ module lfs_top #(
   ) u_rx (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .handshake_rst_n (rst_n),
+    .early_rst_n     (core_early_rst_n),
     .scan_en         (scan_en),
     .rs_valid        (rs_valid),
     .rs_ready        (rs_ready),
     .rs_first        (rs_first),
+    .rs_tag          (rs_tag),
     .rs_data         (rs_data),
     .hold            (hold),
     .load_start      (load_start),
     .load_begin      (load_begin),
     .load_done       (load_done),
+    .load_tag        (load_tag),
     .first_error     (rs_first_error),
     .column_valid    (column_valid),
     .column_chroma   (column_chroma),
@@ -153,7 +165,7 @@ module lfs_top #(
   ) u_mi (
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .handshake_rst_n  (rst_n),
+    .early_rst_n      (core_early_rst_n),
     .scan_en          (scan_en),
     .mi_valid         (mi_valid),
     .mi_ready         (mi_ready),
@@ -169,6 +181,7 @@ module lfs_top #(
     .sharpness        (sharpness),
     .left_border      (left_border),
     .top_border       (top_border),
+    .left_previous    (left_previous),
     .valid_columns_m1 (valid_columns_m1),
     .valid_rows_m1    (valid_rows_m1),
     .tag              (tag),
@@ -194,6 +207,9 @@ module lfs_top #(
     .hold             (hold),
     .load_start       (load_start),
     .load_done        (load_done),
+    .load_tag         (load_tag),
+    .load_dropped     (load_dropped),
+    .tag_error        (tag_error),
     .current_full     (current_full),
     .current_release  (current_release),
     .base_luma_v      (base_luma_v),
@@ -203,6 +219,7 @@ module lfs_top #(
     .sharpness        (sharpness),
     .left_border      (left_border),
     .top_border       (top_border),
+    .left_previous    (left_previous),
     .valid_columns_m1 (valid_columns_m1),
     .valid_rows_m1    (valid_rows_m1),
     .tag              (tag),
@@ -216,7 +233,10 @@ module lfs_top #(
     .record_enable    (record_enable),
     .record_addr      (record_addr),
     .record_data      (record_data),
-    .sums_received    (sums_received),
+    .result_pushed    (result_pushed),
+    .winner_luma      (winner_luma),
+    .winner_cb        (winner_cb),
+    .winner_cr        (winner_cr),
     .result_sent      (result_sent),
     .sums_expected    (sums_expected),
     .result_tag       (result_tag),
@@ -250,15 +270,17 @@ module lfs_top #(
   ) u_sel (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .handshake_rst_n (rst_n),
+    .early_rst_n     (core_early_rst_n),
     .err_valid       (err_valid),
     .err_luma        (err_luma),
     .err_cb          (err_cb),
     .err_cr          (err_cr),
     .sums_expected   (sums_expected),
     .result_tag      (result_tag),
-    .sums_received   (sums_received),
     .result_pushed   (result_pushed),
+    .winner_luma     (winner_luma),
+    .winner_cb       (winner_cb),
+    .winner_cr       (winner_cr),
     .result_sent     (result_sent),
     .res_valid       (res_valid),
     .res_ready       (res_ready),
@@ -274,10 +296,12 @@ module lfs_top #(
     .rst_n          (core_rst_n),
     .load_begin     (load_begin),
     .load_done      (load_done),
+    .load_dropped   (load_dropped),
     .result_pushed  (result_pushed),
     .result_sent    (result_sent),
     .rs_first_error (rs_first_error),
     .mi_first_error (mi_first_error),
+    .tag_error      (tag_error),
     .hold           (hold),
     .apb_pclk       (apb_pclk),
     .apb_rst_n      (apb_rst_n),
