@@ -15,9 +15,12 @@ include tools/tools.mk
 .PHONY: synth-lane synth-top lane-floorplan lane-gpl lane-place lane-cts lane-route lane-gds lane-route-image lane-abstract FORCE
 
 # Sources
+# The lane takes only the common files it uses, so that a change to the top's
+# reset or synchronizers leaves the hardened lane as it is.
 COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
-LANE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv))
-TOP_RTL := $(LANE_RTL) $(sort $(wildcard rtl/top/*.sv))
+LANE_RTL := rtl/common/lfs_clock_gate.sv rtl/common/lfs_ram_256x128.sv rtl/common/lfs_ram_256x32.sv \
+  $(sort $(wildcard rtl/lane/*.sv))
+TOP_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 KIT := flow/common/kit.tcl flow/common/views.tcl
 
 # Content stamps
@@ -191,3 +194,4 @@ lane-equivalence-negative: $(LANE_PROOF)
 
 -include flow/top/top.mk
 -include mk/*.mk
+-include eco/eco.mk

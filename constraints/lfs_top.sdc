@@ -76,7 +76,7 @@ set core_outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival apb_pclk]
 
 # Reconstruction and source stream
-set rs_inputs [get_ports {rs_valid rs_first rs_data[*]}]
+set rs_inputs [get_ports {rs_valid rs_first rs_tag[*] rs_data[*]}]
 set_input_delay {*}$core_outside -max 650 $rs_inputs
 set_input_delay {*}$core_outside -min 0 $rs_inputs
 set_output_delay {*}$core_outside -max 650 [get_ports rs_ready]
@@ -143,9 +143,16 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
 
 # Asynchronous resets
-# Each reset must reach its synchronizer within one period of that domain's
-# clock, so that the release is seen two edges after the pin rises. In shift
-# mode the same bound covers the bypass to the flops.
+# Each reset pin is sampled by a synchronizer in its own domain, so it
+# is given that domain's clock: at the clock's source for the core reset, and
+# with the APB budget for the APB reset. It must reach its synchronizer within
+# one period of that clock, so that both edges of the pin are seen at the
+# third clock edge after them. In shift mode the same bound covers the bypass
+# to the flops.
+set_input_delay -clock clk -max 0 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_input_delay {*}$apb_outside -max 4000 [get_ports apb_presetn]
+set_input_delay {*}$apb_outside -min 0 [get_ports apb_presetn]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay $apb_period -ignore_clock_latency -from [get_ports apb_presetn]
 # The resets are asynchronous to both clocks, so they have no hold relation.

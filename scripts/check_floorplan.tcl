@@ -522,7 +522,8 @@ if {[catch {
   # scan
   set chain_ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*}]]
 
-  # full scan: every flop is a scan flop, but for those with an asynchronous reset
+  # full scan: every flop is a scan flop, but for the reset synchronizers, which test
+  # mode bypasses
   set flops {}
   set plain {}
   foreach inst $cells {
@@ -531,7 +532,7 @@ if {[catch {
     }
     if {[regexp {^SDF} [[$inst getMaster] getName]]} {
       lappend flops $inst
-    } elseif {![regexp {^DFFASR} [[$inst getMaster] getName]]} {
+    } elseif {![regexp {^u_(core|apb)_reset[./]stage[123]} [$inst getName]]} {
       lappend plain [$inst getName]
     }
   }

@@ -8,8 +8,8 @@ def = "build/top/route.def"
 gds = "build/top/lfs_top.gds"
 
 [power]
-sources.VDD = [["M9", 29.050, 21.700], ["M9", 29.050, 23.700], ["M9", 29.050, 25.700], ["M9", 29.050, 27.700], ["M9", 29.050, 29.700], ["M9", 29.050, 31.700], ["M9", 29.050, 33.700], ["M9", 29.050, 35.700], ["M9", 29.050, 37.700], ["M9", 29.050, 129.700], ["M9", 29.050, 131.700], ["M9", 29.050, 133.700], ["M9", 29.050, 135.700], ["M9", 29.050, 137.700], ["M9", 29.050, 139.700], ["M9", 29.050, 141.700], ["M9", 29.050, 143.700], ["M9", 29.050, 145.700], ["M9", 29.050, 237.700], ["M9", 29.050, 239.700], ["M9", 29.050, 241.700], ["M9", 29.050, 243.700], ["M9", 29.050, 245.700], ["M9", 29.050, 247.700], ["M9", 29.050, 249.700], ["M9", 29.050, 251.700], ["M9", 29.050, 253.700], ["M9", 83.050, 75.700], ["M9", 83.050, 77.700], ["M9", 83.050, 79.700], ["M9", 83.050, 81.700], ["M9", 83.050, 83.700], ["M9", 83.050, 85.700], ["M9", 83.050, 87.700], ["M9", 83.050, 89.700], ["M9", 83.050, 91.700], ["M9", 83.050, 183.700], ["M9", 83.050, 185.700], ["M9", 83.050, 187.700], ["M9", 83.050, 189.700], ["M9", 83.050, 191.700], ["M9", 83.050, 193.700], ["M9", 83.050, 195.700], ["M9", 83.050, 197.700], ["M9", 83.050, 199.700], ["M9", 83.050, 291.700], ["M9", 83.050, 293.700], ["M9", 83.050, 295.700], ["M9", 83.050, 297.700], ["M9", 83.050, 299.700], ["M9", 83.050, 301.700], ["M9", 83.050, 303.700], ["M9", 83.050, 305.700], ["M9", 83.050, 307.700], ["M9", 137.050, 21.700], ["M9", 137.050, 23.700], ["M9", 137.050, 25.700], ["M9", 137.050, 27.700], ["M9", 137.050, 29.700], ["M9", 137.050, 31.700], ["M9", 137.050, 33.700], ["M9", 137.050, 35.700], ["M9", 137.050, 37.700], ["M9", 137.050, 129.700], ["M9", 137.050, 131.700], ["M9", 137.050, 133.700], ["M9", 137.050, 135.700], ["M9", 137.050, 137.700], ["M9", 137.050, 139.700], ["M9", 137.050, 141.700], ["M9", 137.050, 143.700], ["M9", 137.050, 145.700], ["M9", 137.050, 237.700], ["M9", 137.050, 239.700], ["M9", 137.050, 241.700], ["M9", 137.050, 243.700], ["M9", 137.050, 245.700], ["M9", 137.050, 247.700], ["M9", 137.050, 249.700], ["M9", 137.050, 251.700], ["M9", 137.050, 253.700], ["M9", 191.050, 75.700], ["M9", 191.050, 77.700], ["M9", 191.050, 79.700], ["M9", 191.050, 81.700], ["M9", 191.050, 83.700], ["M9", 191.050, 85.700], ["M9", 191.050, 87.700], ["M9", 191.050, 89.700], ["M9", 191.050, 91.700], ["M9", 191.050, 183.700], ["M9", 191.050, 185.700], ["M9", 191.050, 187.700], ["M9", 191.050, 189.700], ["M9", 191.050, 191.700], ["M9", 191.050, 193.700], ["M9", 191.050, 195.700], ["M9", 191.050, 197.700], ["M9", 191.050, 199.700], ["M9", 191.050, 291.700], ["M9", 191.050, 293.700], ["M9", 191.050, 295.700], ["M9", 191.050, 297.700], ["M9", 191.050, 299.700], ["M9", 191.050, 301.700], ["M9", 191.050, 303.700], ["M9", 191.050, 305.700], ["M9", 191.050, 307.700], ["M9", 245.050, 21.700], ["M9", 245.050, 23.700], ["M9", 245.050, 25.700], ["M9", 245.050, 27.700], ["M9", 245.050, 29.700], ["M9", 245.050, 31.700], ["M9", 245.050, 33.700], ["M9", 245.050, 35.700], ["M9", 245.050, 37.700], ["M9", 245.050, 129.700], ["M9", 245.050, 131.700], ["M9", 245.050, 133.700], ["M9", 245.050, 135.700], ["M9", 245.050, 137.700], ["M9", 245.050, 139.700], ["M9", 245.050, 141.700], ["M9", 245.050, 143.700], ["M9", 245.050, 145.700], ["M9", 245.050, 237.700], ["M9", 245.050, 239.700], ["M9", 245.050, 241.700], ["M9", 245.050, 243.700], ["M9", 245.050, 245.700], ["M9", 245.050, 247.700], ["M9", 245.050, 249.700], ["M9", 245.050, 251.700], ["M9", 245.050, 253.700], ["M9", 299.050, 75.700], ["M9", 299.050, 77.700], ["M9", 299.050, 79.700], ["M9", 299.050, 81.700], ["M9", 299.050, 83.700], ["M9", 299.050, 85.700], ["M9", 299.050, 87.700], ["M9", 299.050, 89.700], ["M9", 299.050, 91.700], ["M9", 299.050, 183.700], ["M9", 299.050, 185.700], ["M9", 299.050, 187.700], ["M9", 299.050, 189.700], ["M9", 299.050, 191.700], ["M9", 299.050, 193.700], ["M9", 299.050, 195.700], ["M9", 299.050, 197.700], ["M9", 299.050, 199.700], ["M9", 299.050, 291.700], ["M9", 299.050, 293.700], ["M9", 299.050, 295.700], ["M9", 299.050, 297.700], ["M9", 299.050, 299.700], ["M9", 299.050, 301.700], ["M9", 299.050, 303.700], ["M9", 299.050, 305.700], ["M9", 299.050, 307.700], ["M9", 353.050, 21.700], ["M9", 353.050, 23.700], ["M9", 353.050, 25.700], ["M9", 353.050, 27.700], ["M9", 353.050, 29.700], ["M9", 353.050, 31.700], ["M9", 353.050, 33.700], ["M9", 353.050, 35.700], ["M9", 353.050, 37.700], ["M9", 353.050, 129.700], ["M9", 353.050, 131.700], ["M9", 353.050, 133.700], ["M9", 353.050, 135.700], ["M9", 353.050, 137.700], ["M9", 353.050, 139.700], ["M9", 353.050, 141.700], ["M9", 353.050, 143.700], ["M9", 353.050, 145.700], ["M9", 353.050, 237.700], ["M9", 353.050, 239.700], ["M9", 353.050, 241.700], ["M9", 353.050, 243.700], ["M9", 353.050, 245.700], ["M9", 353.050, 247.700], ["M9", 353.050, 249.700], ["M9", 353.050, 251.700], ["M9", 353.050, 253.700], ["M9", 407.050, 75.700], ["M9", 407.050, 77.700], ["M9", 407.050, 79.700], ["M9", 407.050, 81.700], ["M9", 407.050, 83.700], ["M9", 407.050, 85.700], ["M9", 407.050, 87.700], ["M9", 407.050, 89.700], ["M9", 407.050, 91.700], ["M9", 407.050, 183.700], ["M9", 407.050, 185.700], ["M9", 407.050, 187.700], ["M9", 407.050, 189.700], ["M9", 407.050, 191.700], ["M9", 407.050, 193.700], ["M9", 407.050, 195.700], ["M9", 407.050, 197.700], ["M9", 407.050, 199.700], ["M9", 407.050, 291.700], ["M9", 407.050, 293.700], ["M9", 407.050, 295.700], ["M9", 407.050, 297.700], ["M9", 407.050, 299.700], ["M9", 407.050, 301.700], ["M9", 407.050, 303.700], ["M9", 407.050, 305.700], ["M9", 407.050, 307.700], ["M9", 461.050, 21.700], ["M9", 461.050, 23.700], ["M9", 461.050, 25.700], ["M9", 461.050, 27.700], ["M9", 461.050, 29.700], ["M9", 461.050, 31.700], ["M9", 461.050, 33.700], ["M9", 461.050, 35.700], ["M9", 461.050, 37.700], ["M9", 461.050, 129.700], ["M9", 461.050, 131.700], ["M9", 461.050, 133.700], ["M9", 461.050, 135.700], ["M9", 461.050, 137.700], ["M9", 461.050, 139.700], ["M9", 461.050, 141.700], ["M9", 461.050, 143.700], ["M9", 461.050, 145.700], ["M9", 461.050, 237.700], ["M9", 461.050, 239.700], ["M9", 461.050, 241.700], ["M9", 461.050, 243.700], ["M9", 461.050, 245.700], ["M9", 461.050, 247.700], ["M9", 461.050, 249.700], ["M9", 461.050, 251.700], ["M9", 461.050, 253.700]]
-sources.VSS = [["M9", 33.050, 75.700], ["M9", 33.050, 77.700], ["M9", 33.050, 79.700], ["M9", 33.050, 81.700], ["M9", 33.050, 83.700], ["M9", 33.050, 85.700], ["M9", 33.050, 87.700], ["M9", 33.050, 89.700], ["M9", 33.050, 91.700], ["M9", 33.050, 183.700], ["M9", 33.050, 185.700], ["M9", 33.050, 187.700], ["M9", 33.050, 189.700], ["M9", 33.050, 191.700], ["M9", 33.050, 193.700], ["M9", 33.050, 195.700], ["M9", 33.050, 197.700], ["M9", 33.050, 199.700], ["M9", 33.050, 291.700], ["M9", 33.050, 293.700], ["M9", 33.050, 295.700], ["M9", 33.050, 297.700], ["M9", 33.050, 299.700], ["M9", 33.050, 301.700], ["M9", 33.050, 303.700], ["M9", 33.050, 305.700], ["M9", 33.050, 307.700], ["M9", 87.050, 21.700], ["M9", 87.050, 23.700], ["M9", 87.050, 25.700], ["M9", 87.050, 27.700], ["M9", 87.050, 29.700], ["M9", 87.050, 31.700], ["M9", 87.050, 33.700], ["M9", 87.050, 35.700], ["M9", 87.050, 37.700], ["M9", 87.050, 129.700], ["M9", 87.050, 131.700], ["M9", 87.050, 133.700], ["M9", 87.050, 135.700], ["M9", 87.050, 137.700], ["M9", 87.050, 139.700], ["M9", 87.050, 141.700], ["M9", 87.050, 143.700], ["M9", 87.050, 145.700], ["M9", 87.050, 237.700], ["M9", 87.050, 239.700], ["M9", 87.050, 241.700], ["M9", 87.050, 243.700], ["M9", 87.050, 245.700], ["M9", 87.050, 247.700], ["M9", 87.050, 249.700], ["M9", 87.050, 251.700], ["M9", 87.050, 253.700], ["M9", 141.050, 75.700], ["M9", 141.050, 77.700], ["M9", 141.050, 79.700], ["M9", 141.050, 81.700], ["M9", 141.050, 83.700], ["M9", 141.050, 85.700], ["M9", 141.050, 87.700], ["M9", 141.050, 89.700], ["M9", 141.050, 91.700], ["M9", 141.050, 183.700], ["M9", 141.050, 185.700], ["M9", 141.050, 187.700], ["M9", 141.050, 189.700], ["M9", 141.050, 191.700], ["M9", 141.050, 193.700], ["M9", 141.050, 195.700], ["M9", 141.050, 197.700], ["M9", 141.050, 199.700], ["M9", 141.050, 291.700], ["M9", 141.050, 293.700], ["M9", 141.050, 295.700], ["M9", 141.050, 297.700], ["M9", 141.050, 299.700], ["M9", 141.050, 301.700], ["M9", 141.050, 303.700], ["M9", 141.050, 305.700], ["M9", 141.050, 307.700], ["M9", 195.050, 21.700], ["M9", 195.050, 23.700], ["M9", 195.050, 25.700], ["M9", 195.050, 27.700], ["M9", 195.050, 29.700], ["M9", 195.050, 31.700], ["M9", 195.050, 33.700], ["M9", 195.050, 35.700], ["M9", 195.050, 37.700], ["M9", 195.050, 129.700], ["M9", 195.050, 131.700], ["M9", 195.050, 133.700], ["M9", 195.050, 135.700], ["M9", 195.050, 137.700], ["M9", 195.050, 139.700], ["M9", 195.050, 141.700], ["M9", 195.050, 143.700], ["M9", 195.050, 145.700], ["M9", 195.050, 237.700], ["M9", 195.050, 239.700], ["M9", 195.050, 241.700], ["M9", 195.050, 243.700], ["M9", 195.050, 245.700], ["M9", 195.050, 247.700], ["M9", 195.050, 249.700], ["M9", 195.050, 251.700], ["M9", 195.050, 253.700], ["M9", 249.050, 75.700], ["M9", 249.050, 77.700], ["M9", 249.050, 79.700], ["M9", 249.050, 81.700], ["M9", 249.050, 83.700], ["M9", 249.050, 85.700], ["M9", 249.050, 87.700], ["M9", 249.050, 89.700], ["M9", 249.050, 91.700], ["M9", 249.050, 183.700], ["M9", 249.050, 185.700], ["M9", 249.050, 187.700], ["M9", 249.050, 189.700], ["M9", 249.050, 191.700], ["M9", 249.050, 193.700], ["M9", 249.050, 195.700], ["M9", 249.050, 197.700], ["M9", 249.050, 199.700], ["M9", 249.050, 291.700], ["M9", 249.050, 293.700], ["M9", 249.050, 295.700], ["M9", 249.050, 297.700], ["M9", 249.050, 299.700], ["M9", 249.050, 301.700], ["M9", 249.050, 303.700], ["M9", 249.050, 305.700], ["M9", 249.050, 307.700], ["M9", 303.050, 21.700], ["M9", 303.050, 23.700], ["M9", 303.050, 25.700], ["M9", 303.050, 27.700], ["M9", 303.050, 29.700], ["M9", 303.050, 31.700], ["M9", 303.050, 33.700], ["M9", 303.050, 35.700], ["M9", 303.050, 37.700], ["M9", 303.050, 129.700], ["M9", 303.050, 131.700], ["M9", 303.050, 133.700], ["M9", 303.050, 135.700], ["M9", 303.050, 137.700], ["M9", 303.050, 139.700], ["M9", 303.050, 141.700], ["M9", 303.050, 143.700], ["M9", 303.050, 145.700], ["M9", 303.050, 237.700], ["M9", 303.050, 239.700], ["M9", 303.050, 241.700], ["M9", 303.050, 243.700], ["M9", 303.050, 245.700], ["M9", 303.050, 247.700], ["M9", 303.050, 249.700], ["M9", 303.050, 251.700], ["M9", 303.050, 253.700], ["M9", 357.050, 75.700], ["M9", 357.050, 77.700], ["M9", 357.050, 79.700], ["M9", 357.050, 81.700], ["M9", 357.050, 83.700], ["M9", 357.050, 85.700], ["M9", 357.050, 87.700], ["M9", 357.050, 89.700], ["M9", 357.050, 91.700], ["M9", 357.050, 183.700], ["M9", 357.050, 185.700], ["M9", 357.050, 187.700], ["M9", 357.050, 189.700], ["M9", 357.050, 191.700], ["M9", 357.050, 193.700], ["M9", 357.050, 195.700], ["M9", 357.050, 197.700], ["M9", 357.050, 199.700], ["M9", 357.050, 291.700], ["M9", 357.050, 293.700], ["M9", 357.050, 295.700], ["M9", 357.050, 297.700], ["M9", 357.050, 299.700], ["M9", 357.050, 301.700], ["M9", 357.050, 303.700], ["M9", 357.050, 305.700], ["M9", 357.050, 307.700], ["M9", 411.050, 21.700], ["M9", 411.050, 23.700], ["M9", 411.050, 25.700], ["M9", 411.050, 27.700], ["M9", 411.050, 29.700], ["M9", 411.050, 31.700], ["M9", 411.050, 33.700], ["M9", 411.050, 35.700], ["M9", 411.050, 37.700], ["M9", 411.050, 129.700], ["M9", 411.050, 131.700], ["M9", 411.050, 133.700], ["M9", 411.050, 135.700], ["M9", 411.050, 137.700], ["M9", 411.050, 139.700], ["M9", 411.050, 141.700], ["M9", 411.050, 143.700], ["M9", 411.050, 145.700], ["M9", 411.050, 237.700], ["M9", 411.050, 239.700], ["M9", 411.050, 241.700], ["M9", 411.050, 243.700], ["M9", 411.050, 245.700], ["M9", 411.050, 247.700], ["M9", 411.050, 249.700], ["M9", 411.050, 251.700], ["M9", 411.050, 253.700], ["M9", 465.050, 75.700], ["M9", 465.050, 77.700], ["M9", 465.050, 79.700], ["M9", 465.050, 81.700], ["M9", 465.050, 83.700], ["M9", 465.050, 85.700], ["M9", 465.050, 87.700], ["M9", 465.050, 89.700], ["M9", 465.050, 91.700], ["M9", 465.050, 183.700], ["M9", 465.050, 185.700], ["M9", 465.050, 187.700], ["M9", 465.050, 189.700], ["M9", 465.050, 191.700], ["M9", 465.050, 193.700], ["M9", 465.050, 195.700], ["M9", 465.050, 197.700], ["M9", 465.050, 199.700], ["M9", 465.050, 291.700], ["M9", 465.050, 293.700], ["M9", 465.050, 295.700], ["M9", 465.050, 297.700], ["M9", 465.050, 299.700], ["M9", 465.050, 301.700], ["M9", 465.050, 303.700], ["M9", 465.050, 305.700], ["M9", 465.050, 307.700]]
+sources.VDD = [["M9", 29.700, 21.700], ["M9", 29.700, 23.700], ["M9", 29.700, 25.700], ["M9", 29.700, 27.700], ["M9", 29.700, 29.700], ["M9", 29.700, 31.700], ["M9", 29.700, 33.700], ["M9", 29.700, 35.700], ["M9", 29.700, 37.700], ["M9", 29.700, 129.700], ["M9", 29.700, 131.700], ["M9", 29.700, 133.700], ["M9", 29.700, 135.700], ["M9", 29.700, 137.700], ["M9", 29.700, 139.700], ["M9", 29.700, 141.700], ["M9", 29.700, 143.700], ["M9", 29.700, 145.700], ["M9", 29.700, 237.700], ["M9", 29.700, 239.700], ["M9", 29.700, 241.700], ["M9", 29.700, 243.700], ["M9", 29.700, 245.700], ["M9", 29.700, 247.700], ["M9", 29.700, 249.700], ["M9", 29.700, 251.700], ["M9", 29.700, 253.700], ["M9", 83.700, 75.700], ["M9", 83.700, 77.700], ["M9", 83.700, 79.700], ["M9", 83.700, 81.700], ["M9", 83.700, 83.700], ["M9", 83.700, 85.700], ["M9", 83.700, 87.700], ["M9", 83.700, 89.700], ["M9", 83.700, 91.700], ["M9", 83.700, 183.700], ["M9", 83.700, 185.700], ["M9", 83.700, 187.700], ["M9", 83.700, 189.700], ["M9", 83.700, 191.700], ["M9", 83.700, 193.700], ["M9", 83.700, 195.700], ["M9", 83.700, 197.700], ["M9", 83.700, 199.700], ["M9", 83.700, 291.700], ["M9", 83.700, 293.700], ["M9", 83.700, 295.700], ["M9", 83.700, 297.700], ["M9", 83.700, 299.700], ["M9", 83.700, 301.700], ["M9", 83.700, 303.700], ["M9", 83.700, 305.700], ["M9", 83.700, 307.700], ["M9", 137.700, 21.700], ["M9", 137.700, 23.700], ["M9", 137.700, 25.700], ["M9", 137.700, 27.700], ["M9", 137.700, 29.700], ["M9", 137.700, 31.700], ["M9", 137.700, 33.700], ["M9", 137.700, 35.700], ["M9", 137.700, 37.700], ["M9", 137.700, 129.700], ["M9", 137.700, 131.700], ["M9", 137.700, 133.700], ["M9", 137.700, 135.700], ["M9", 137.700, 137.700], ["M9", 137.700, 139.700], ["M9", 137.700, 141.700], ["M9", 137.700, 143.700], ["M9", 137.700, 145.700], ["M9", 137.700, 237.700], ["M9", 137.700, 239.700], ["M9", 137.700, 241.700], ["M9", 137.700, 243.700], ["M9", 137.700, 245.700], ["M9", 137.700, 247.700], ["M9", 137.700, 249.700], ["M9", 137.700, 251.700], ["M9", 137.700, 253.700], ["M9", 191.700, 75.700], ["M9", 191.700, 77.700], ["M9", 191.700, 79.700], ["M9", 191.700, 81.700], ["M9", 191.700, 83.700], ["M9", 191.700, 85.700], ["M9", 191.700, 87.700], ["M9", 191.700, 89.700], ["M9", 191.700, 91.700], ["M9", 191.700, 183.700], ["M9", 191.700, 185.700], ["M9", 191.700, 187.700], ["M9", 191.700, 189.700], ["M9", 191.700, 191.700], ["M9", 191.700, 193.700], ["M9", 191.700, 195.700], ["M9", 191.700, 197.700], ["M9", 191.700, 199.700], ["M9", 191.700, 291.700], ["M9", 191.700, 293.700], ["M9", 191.700, 295.700], ["M9", 191.700, 297.700], ["M9", 191.700, 299.700], ["M9", 191.700, 301.700], ["M9", 191.700, 303.700], ["M9", 191.700, 305.700], ["M9", 191.700, 307.700], ["M9", 245.700, 21.700], ["M9", 245.700, 23.700], ["M9", 245.700, 25.700], ["M9", 245.700, 27.700], ["M9", 245.700, 29.700], ["M9", 245.700, 31.700], ["M9", 245.700, 33.700], ["M9", 245.700, 35.700], ["M9", 245.700, 37.700], ["M9", 245.700, 129.700], ["M9", 245.700, 131.700], ["M9", 245.700, 133.700], ["M9", 245.700, 135.700], ["M9", 245.700, 137.700], ["M9", 245.700, 139.700], ["M9", 245.700, 141.700], ["M9", 245.700, 143.700], ["M9", 245.700, 145.700], ["M9", 245.700, 237.700], ["M9", 245.700, 239.700], ["M9", 245.700, 241.700], ["M9", 245.700, 243.700], ["M9", 245.700, 245.700], ["M9", 245.700, 247.700], ["M9", 245.700, 249.700], ["M9", 245.700, 251.700], ["M9", 245.700, 253.700], ["M9", 299.700, 75.700], ["M9", 299.700, 77.700], ["M9", 299.700, 79.700], ["M9", 299.700, 81.700], ["M9", 299.700, 83.700], ["M9", 299.700, 85.700], ["M9", 299.700, 87.700], ["M9", 299.700, 89.700], ["M9", 299.700, 91.700], ["M9", 299.700, 183.700], ["M9", 299.700, 185.700], ["M9", 299.700, 187.700], ["M9", 299.700, 189.700], ["M9", 299.700, 191.700], ["M9", 299.700, 193.700], ["M9", 299.700, 195.700], ["M9", 299.700, 197.700], ["M9", 299.700, 199.700], ["M9", 299.700, 291.700], ["M9", 299.700, 293.700], ["M9", 299.700, 295.700], ["M9", 299.700, 297.700], ["M9", 299.700, 299.700], ["M9", 299.700, 301.700], ["M9", 299.700, 303.700], ["M9", 299.700, 305.700], ["M9", 299.700, 307.700], ["M9", 353.700, 21.700], ["M9", 353.700, 23.700], ["M9", 353.700, 25.700], ["M9", 353.700, 27.700], ["M9", 353.700, 29.700], ["M9", 353.700, 31.700], ["M9", 353.700, 33.700], ["M9", 353.700, 35.700], ["M9", 353.700, 37.700], ["M9", 353.700, 129.700], ["M9", 353.700, 131.700], ["M9", 353.700, 133.700], ["M9", 353.700, 135.700], ["M9", 353.700, 137.700], ["M9", 353.700, 139.700], ["M9", 353.700, 141.700], ["M9", 353.700, 143.700], ["M9", 353.700, 145.700], ["M9", 353.700, 237.700], ["M9", 353.700, 239.700], ["M9", 353.700, 241.700], ["M9", 353.700, 243.700], ["M9", 353.700, 245.700], ["M9", 353.700, 247.700], ["M9", 353.700, 249.700], ["M9", 353.700, 251.700], ["M9", 353.700, 253.700], ["M9", 407.700, 75.700], ["M9", 407.700, 77.700], ["M9", 407.700, 79.700], ["M9", 407.700, 81.700], ["M9", 407.700, 83.700], ["M9", 407.700, 85.700], ["M9", 407.700, 87.700], ["M9", 407.700, 89.700], ["M9", 407.700, 91.700], ["M9", 407.700, 183.700], ["M9", 407.700, 185.700], ["M9", 407.700, 187.700], ["M9", 407.700, 189.700], ["M9", 407.700, 191.700], ["M9", 407.700, 193.700], ["M9", 407.700, 195.700], ["M9", 407.700, 197.700], ["M9", 407.700, 199.700], ["M9", 407.700, 291.700], ["M9", 407.700, 293.700], ["M9", 407.700, 295.700], ["M9", 407.700, 297.700], ["M9", 407.700, 299.700], ["M9", 407.700, 301.700], ["M9", 407.700, 303.700], ["M9", 407.700, 305.700], ["M9", 407.700, 307.700], ["M9", 461.700, 21.700], ["M9", 461.700, 23.700], ["M9", 461.700, 25.700], ["M9", 461.700, 27.700], ["M9", 461.700, 29.700], ["M9", 461.700, 31.700], ["M9", 461.700, 33.700], ["M9", 461.700, 35.700], ["M9", 461.700, 37.700], ["M9", 461.700, 129.700], ["M9", 461.700, 131.700], ["M9", 461.700, 133.700], ["M9", 461.700, 135.700], ["M9", 461.700, 137.700], ["M9", 461.700, 139.700], ["M9", 461.700, 141.700], ["M9", 461.700, 143.700], ["M9", 461.700, 145.700], ["M9", 461.700, 237.700], ["M9", 461.700, 239.700], ["M9", 461.700, 241.700], ["M9", 461.700, 243.700], ["M9", 461.700, 245.700], ["M9", 461.700, 247.700], ["M9", 461.700, 249.700], ["M9", 461.700, 251.700], ["M9", 461.700, 253.700]]
+sources.VSS = [["M9", 32.400, 75.700], ["M9", 32.400, 77.700], ["M9", 32.400, 79.700], ["M9", 32.400, 81.700], ["M9", 32.400, 83.700], ["M9", 32.400, 85.700], ["M9", 32.400, 87.700], ["M9", 32.400, 89.700], ["M9", 32.400, 91.700], ["M9", 32.400, 183.700], ["M9", 32.400, 185.700], ["M9", 32.400, 187.700], ["M9", 32.400, 189.700], ["M9", 32.400, 191.700], ["M9", 32.400, 193.700], ["M9", 32.400, 195.700], ["M9", 32.400, 197.700], ["M9", 32.400, 199.700], ["M9", 32.400, 291.700], ["M9", 32.400, 293.700], ["M9", 32.400, 295.700], ["M9", 32.400, 297.700], ["M9", 32.400, 299.700], ["M9", 32.400, 301.700], ["M9", 32.400, 303.700], ["M9", 32.400, 305.700], ["M9", 32.400, 307.700], ["M9", 86.400, 21.700], ["M9", 86.400, 23.700], ["M9", 86.400, 25.700], ["M9", 86.400, 27.700], ["M9", 86.400, 29.700], ["M9", 86.400, 31.700], ["M9", 86.400, 33.700], ["M9", 86.400, 35.700], ["M9", 86.400, 37.700], ["M9", 86.400, 129.700], ["M9", 86.400, 131.700], ["M9", 86.400, 133.700], ["M9", 86.400, 135.700], ["M9", 86.400, 137.700], ["M9", 86.400, 139.700], ["M9", 86.400, 141.700], ["M9", 86.400, 143.700], ["M9", 86.400, 145.700], ["M9", 86.400, 237.700], ["M9", 86.400, 239.700], ["M9", 86.400, 241.700], ["M9", 86.400, 243.700], ["M9", 86.400, 245.700], ["M9", 86.400, 247.700], ["M9", 86.400, 249.700], ["M9", 86.400, 251.700], ["M9", 86.400, 253.700], ["M9", 140.400, 75.700], ["M9", 140.400, 77.700], ["M9", 140.400, 79.700], ["M9", 140.400, 81.700], ["M9", 140.400, 83.700], ["M9", 140.400, 85.700], ["M9", 140.400, 87.700], ["M9", 140.400, 89.700], ["M9", 140.400, 91.700], ["M9", 140.400, 183.700], ["M9", 140.400, 185.700], ["M9", 140.400, 187.700], ["M9", 140.400, 189.700], ["M9", 140.400, 191.700], ["M9", 140.400, 193.700], ["M9", 140.400, 195.700], ["M9", 140.400, 197.700], ["M9", 140.400, 199.700], ["M9", 140.400, 291.700], ["M9", 140.400, 293.700], ["M9", 140.400, 295.700], ["M9", 140.400, 297.700], ["M9", 140.400, 299.700], ["M9", 140.400, 301.700], ["M9", 140.400, 303.700], ["M9", 140.400, 305.700], ["M9", 140.400, 307.700], ["M9", 194.400, 21.700], ["M9", 194.400, 23.700], ["M9", 194.400, 25.700], ["M9", 194.400, 27.700], ["M9", 194.400, 29.700], ["M9", 194.400, 31.700], ["M9", 194.400, 33.700], ["M9", 194.400, 35.700], ["M9", 194.400, 37.700], ["M9", 194.400, 129.700], ["M9", 194.400, 131.700], ["M9", 194.400, 133.700], ["M9", 194.400, 135.700], ["M9", 194.400, 137.700], ["M9", 194.400, 139.700], ["M9", 194.400, 141.700], ["M9", 194.400, 143.700], ["M9", 194.400, 145.700], ["M9", 194.400, 237.700], ["M9", 194.400, 239.700], ["M9", 194.400, 241.700], ["M9", 194.400, 243.700], ["M9", 194.400, 245.700], ["M9", 194.400, 247.700], ["M9", 194.400, 249.700], ["M9", 194.400, 251.700], ["M9", 194.400, 253.700], ["M9", 248.400, 75.700], ["M9", 248.400, 77.700], ["M9", 248.400, 79.700], ["M9", 248.400, 81.700], ["M9", 248.400, 83.700], ["M9", 248.400, 85.700], ["M9", 248.400, 87.700], ["M9", 248.400, 89.700], ["M9", 248.400, 91.700], ["M9", 248.400, 183.700], ["M9", 248.400, 185.700], ["M9", 248.400, 187.700], ["M9", 248.400, 189.700], ["M9", 248.400, 191.700], ["M9", 248.400, 193.700], ["M9", 248.400, 195.700], ["M9", 248.400, 197.700], ["M9", 248.400, 199.700], ["M9", 248.400, 291.700], ["M9", 248.400, 293.700], ["M9", 248.400, 295.700], ["M9", 248.400, 297.700], ["M9", 248.400, 299.700], ["M9", 248.400, 301.700], ["M9", 248.400, 303.700], ["M9", 248.400, 305.700], ["M9", 248.400, 307.700], ["M9", 302.400, 21.700], ["M9", 302.400, 23.700], ["M9", 302.400, 25.700], ["M9", 302.400, 27.700], ["M9", 302.400, 29.700], ["M9", 302.400, 31.700], ["M9", 302.400, 33.700], ["M9", 302.400, 35.700], ["M9", 302.400, 37.700], ["M9", 302.400, 129.700], ["M9", 302.400, 131.700], ["M9", 302.400, 133.700], ["M9", 302.400, 135.700], ["M9", 302.400, 137.700], ["M9", 302.400, 139.700], ["M9", 302.400, 141.700], ["M9", 302.400, 143.700], ["M9", 302.400, 145.700], ["M9", 302.400, 237.700], ["M9", 302.400, 239.700], ["M9", 302.400, 241.700], ["M9", 302.400, 243.700], ["M9", 302.400, 245.700], ["M9", 302.400, 247.700], ["M9", 302.400, 249.700], ["M9", 302.400, 251.700], ["M9", 302.400, 253.700], ["M9", 356.400, 75.700], ["M9", 356.400, 77.700], ["M9", 356.400, 79.700], ["M9", 356.400, 81.700], ["M9", 356.400, 83.700], ["M9", 356.400, 85.700], ["M9", 356.400, 87.700], ["M9", 356.400, 89.700], ["M9", 356.400, 91.700], ["M9", 356.400, 183.700], ["M9", 356.400, 185.700], ["M9", 356.400, 187.700], ["M9", 356.400, 189.700], ["M9", 356.400, 191.700], ["M9", 356.400, 193.700], ["M9", 356.400, 195.700], ["M9", 356.400, 197.700], ["M9", 356.400, 199.700], ["M9", 356.400, 291.700], ["M9", 356.400, 293.700], ["M9", 356.400, 295.700], ["M9", 356.400, 297.700], ["M9", 356.400, 299.700], ["M9", 356.400, 301.700], ["M9", 356.400, 303.700], ["M9", 356.400, 305.700], ["M9", 356.400, 307.700], ["M9", 410.400, 21.700], ["M9", 410.400, 23.700], ["M9", 410.400, 25.700], ["M9", 410.400, 27.700], ["M9", 410.400, 29.700], ["M9", 410.400, 31.700], ["M9", 410.400, 33.700], ["M9", 410.400, 35.700], ["M9", 410.400, 37.700], ["M9", 410.400, 129.700], ["M9", 410.400, 131.700], ["M9", 410.400, 133.700], ["M9", 410.400, 135.700], ["M9", 410.400, 137.700], ["M9", 410.400, 139.700], ["M9", 410.400, 141.700], ["M9", 410.400, 143.700], ["M9", 410.400, 145.700], ["M9", 410.400, 237.700], ["M9", 410.400, 239.700], ["M9", 410.400, 241.700], ["M9", 410.400, 243.700], ["M9", 410.400, 245.700], ["M9", 410.400, 247.700], ["M9", 410.400, 249.700], ["M9", 410.400, 251.700], ["M9", 410.400, 253.700], ["M9", 464.400, 75.700], ["M9", 464.400, 77.700], ["M9", 464.400, 79.700], ["M9", 464.400, 81.700], ["M9", 464.400, 83.700], ["M9", 464.400, 85.700], ["M9", 464.400, 87.700], ["M9", 464.400, 89.700], ["M9", 464.400, 91.700], ["M9", 464.400, 183.700], ["M9", 464.400, 185.700], ["M9", 464.400, 187.700], ["M9", 464.400, 189.700], ["M9", 464.400, 191.700], ["M9", 464.400, 193.700], ["M9", 464.400, 195.700], ["M9", 464.400, 197.700], ["M9", 464.400, 199.700], ["M9", 464.400, 291.700], ["M9", 464.400, 293.700], ["M9", 464.400, 295.700], ["M9", 464.400, 297.700], ["M9", 464.400, 299.700], ["M9", 464.400, 301.700], ["M9", 464.400, 303.700], ["M9", 464.400, 305.700], ["M9", 464.400, 307.700]]
 
 [[mode]]
 name = "func"
@@ -99,25 +99,19 @@ reason = "only apb_pwdata[1:0] are register bits; the APB port keeps its full wi
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.busy", "u_apb.ctrl", "u_apb.done_gray", "u_apb.held", "u_apb.loaded_gray", "u_apb.mi_first_flag", "u_apb.rs_first_flag"]
+from = ["u_apb.busy", "u_apb.ctrl", "u_apb.done_gray", "u_apb.held", "u_apb.loaded_gray", "u_apb.mi_first_flag", "u_apb.rs_first_flag", "u_apb.tag_flag"]
 reason = "level flags, the CTRL bits and Gray-coded counters, each bit through its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+to = ["u_core_reset.stage1"]
 modes = ["func"]
 reason = "the core reset's synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["apb_presetn"]
-to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+to = ["u_apb_reset.stage1"]
 modes = ["func"]
 reason = "the APB reset's synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "apb_presetn"]
-modes = ["func"]
-reason = "each synchronizer asserts with its pin, so the reset reaches the synchronous resets of its domain at once; every flop there stays in reset for at least two more edges, so one that samples the assertion late is cleared at the next edge"

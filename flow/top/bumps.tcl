@@ -6,7 +6,10 @@
 set bump_pitch 54.0
 set bump_pad_size 16.0
 set bump_strap_width 1.6
-set bump_strap_separation 4.0
+set bump_strap_separation 2.7
+# The M8 and M9 pairs repeat ten times a bump pitch, every 5.4 um. With one or five pairs a
+# bump the mesh alone took the top's drop past 2% once the lanes' power was counted.
+set mesh_pairs_per_bump 10
 
 # first site and count along one side of the die
 proc bump_axis {length} {

@@ -18,8 +18,9 @@ set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
 set die_height [expr {[[$block getDieArea] dy] / double($dbu)}]
 set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
-set mesh_offset_x [expr {[lindex [bump_axis $die_width] 0] - $bump_strap_separation / 2.0 - $core_x}]
-set mesh_offset_y [expr {[lindex [bump_axis $die_height] 0] - $bump_strap_separation / 2.0 - $core_y}]
+set mesh_pitch [expr {$bump_pitch / $mesh_pairs_per_bump}]
+set mesh_offset_x [expr {fmod([lindex [bump_axis $die_width] 0] - $bump_strap_separation / 2.0 - $core_x, $mesh_pitch)}]
+set mesh_offset_y [expr {fmod([lindex [bump_axis $die_height] 0] - $bump_strap_separation / 2.0 - $core_y, $mesh_pitch)}]
 set mesh_spacing [expr {$bump_strap_separation - $bump_strap_width}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins $top_supply_layer -starts_with POWER
@@ -31,9 +32,9 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # came out about a third higher.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $bump_strap_width -spacing $mesh_spacing \
-  -pitch $bump_pitch -offset $mesh_offset_y -starts_with POWER
+  -pitch $mesh_pitch -offset $mesh_offset_y -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -spacing $mesh_spacing \
-  -pitch $bump_pitch -offset $mesh_offset_x -starts_with POWER
+  -pitch $mesh_pitch -offset $mesh_offset_x -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -41,7 +42,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # V6 and V8 arrays at the default pitch break the cut spacing rules of the kit's deck.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114 -max_rows 6 -max_columns 6
 
 # lanes: supply pins on M6, reached from the M7 straps
 define_pdn_grid -name lanes -macro -cells lfs_lane -voltage_domains CORE -halo 0

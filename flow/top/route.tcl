@@ -20,7 +20,9 @@ set ::env(SDC_FREE_SCAN_ENABLE) 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-repair_design
+# Extracted slews came out up to 10% above the global-route estimate on the long
+# scan-enable nets, so slew is repaired with that much in hand.
+repair_design -slew_margin 15
 
 set ::env(SDC_FREE_SCAN_ENABLE) 0
 read_constraints

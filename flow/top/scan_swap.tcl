@@ -7,12 +7,14 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# DFFHQNxN has the scan twin SDFHxN with the same CLK, D and QN pins. Flops with an
-# asynchronous reset (the reset synchronizers) have none and stay off the chains.
-# The twin has more pins, so each flop is made anew under its own name.
+# DFFHQNxN has the scan twin SDFHxN with the same CLK, D and QN pins. The twin has
+# more pins, so each flop is made anew under its own name.
+# The reset synchronizers stay off the chains, because test mode bypasses them.
+set unscanned {^u_(core|apb)_reset\.stage[123]}
 set flops {}
 foreach inst [$block getInsts] {
-  if {[regexp {^DFFHQNx[123]_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName]]} {
+  if {[regexp {^DFFHQNx[123]_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName]]
+      && ![regexp $unscanned [$inst getName]]} {
     lappend flops $inst
   }
 }
@@ -37,7 +39,7 @@ foreach inst $flops {
 set left {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[regexp {^DFF} $name] && ![regexp {^DFFASRHQN} $name]} {
+  if {[regexp {^DFF} $name] && ![regexp $unscanned [$inst getName]]} {
     lappend left "[$inst getName] ($name)"
   }
 }
