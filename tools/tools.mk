@@ -19,6 +19,9 @@ SYNTH_SUMMARY = cat $(1)/reports/summary.txt; grep -h 'FLOW-040' $(1)/synth.log
 # Layout, followed by -log FILE and an OpenROAD Tcl script
 LAYOUT = $(LAYPNR) -exit -no_splash -threads $(TOOL_THREADS)
 
+# Steps that the layout scripts take through the router's own commands
+export LAYOUT_HOOKS := tools/hooks.tcl
+
 # One layout stage that fails on anything dropped or guessed, such as a
 # constraint that matches nothing, and on the end checks named for it, with
 # an optional list of message codes that may pass:
