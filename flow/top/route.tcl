@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 source $flow_dir/clock_taps.tcl
+source $::env(LAYOUT_HOOKS)
 
 set ::clock_tree_built 1
 set ::env(SDC_FREE_SCAN_ENABLE) 0
@@ -54,8 +55,7 @@ foreach mode {func shift} {
   set ::env(SDC_FREE_SCAN_ENABLE) 0
   read_constraints $mode
   set_propagated_clock [all_clocks]
-  repair_routed_timing -setup_margin 0 -hold_margin $hold_margin -skip_antennas -extract_args $extract_args \
-    -route_args [list -output_drc $build_dir/reports/route_drc.rpt]
+  routed_repair $hold_margin $extract_args $build_dir/reports/route_drc.rpt
 }
 
 # Extraction drops the router's small patches, which leaves gaps of a few nanometres on

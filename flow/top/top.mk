@@ -34,6 +34,7 @@ $(TOP_DIR)/%.sha256: flow/top/%.tcl FORCE
 
 $(TOP_DIR)/pdn.sha256: flow/top/bumps.tcl
 $(TOP_DIR)/cts.sha256 $(TOP_DIR)/route.sha256: flow/top/clock_taps.tcl $(TOP_LANE_LIB_FAST)
+$(TOP_DIR)/route.sha256: $(LAYOUT_HOOKS)
 
 # A stage fails on its own end checks, and on anything dropped or guessed but the codes
 # allowed for the top.
