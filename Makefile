@@ -194,4 +194,4 @@ lane-equivalence-negative: $(LANE_PROOF)
 
 -include flow/top/top.mk
 -include mk/*.mk
--include eco/eco.mk
+include eco/eco.mk

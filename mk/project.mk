@@ -47,14 +47,16 @@ ci: model-check
 # lane's own run. The project's own checks follow, each with its negative
 # test. Every step runs even when an earlier one fails, and the target fails
 # if any did.
-.PHONY: signoff signoff-lane signoff-top own-checks
+.PHONY: signoff signoff-lane signoff-top own-checks eco-checks
 SIGNOFF_DIR := $(BUILD)/signoff
 
 signoff:
 	status=0; \
 	$(MAKE) signoff-lane || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) signoff-eco-lane || status=1; \
+	$(MAKE) signoff-eco-top || status=1; \
+	$(MAKE) -k own-checks eco-checks || status=1; \
 	exit $$status
 
 signoff-lane: lane-gds lane-abstract
@@ -64,3 +66,7 @@ signoff-top: top-gds
 	$(SIGNOFF) run signoff/lfs_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/lfs_top
 
 own-checks: reset-x reset-x-negative scan-shift scan-shift-negative targets targets-negative flat-timing flat-timing-negative
+
+# The kit-update ECO's own checks (eco/eco.mk)
+eco-checks: kit-update-check kit-update-check-negative banned-instances banned-instances-negative \
+  eco-swap-test eco-swap-test-negative
