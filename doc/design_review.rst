@@ -105,7 +105,9 @@ the flow run that covers the finding. R10 is covered by the kit-update ECO.
      - medium
      - The kit-update script raises M2 to M5 in the platform's layer RC table
        as well as in the extraction rules and the LEF copy.
-     - the kit-update ECO (open)
+     - the kit-update ECO's sign-off on the raised extraction, and the own
+       check that the patched table and rules differ from the installed ones
+       by exactly 10% on M2 to M5 and nowhere else (runs record 08)
    * - R11
      - Stream stalls add to the lane's time. The quoted stall room of 1,770
        cycles holds only against the 4,080-cycle slot. Against the lane's

@@ -534,8 +534,18 @@ AOI, OAI     AOI31, AOI311, AOI32, AOI321, AOI322, AOI33, AOI331, AOI332, AOI333
 ===========  =============================================================================
 
 Both groups are banned because of a pin-access defect that the kit update
-reports for them. The kit-update script derives
-the same list from the installed libraries, so a kit with other cells gives
-its own list. The ECO works on the frozen routed databases
-by cell swaps, timing repair and incremental routing, with no new synthesis
-or floorplan.
+reports for them. The kit-update script derives the same list from the
+installed libraries, so a kit with other cells gives its own list. The ECO
+works on the frozen routed databases by cell swaps, timing repair and
+incremental routing, with no new synthesis or floorplan. An AOI or OAI cell
+with a three-input stage has no allowed twin, so it would be split into AND
+or OR gates and a NOR or NAND, and an SLVT cell would take the next drive or
+the LVT flavour.
+
+On this design the ECO had nothing to change. Synthesis never offered the xp
+cells or SLVT, so neither level holds a banned instance, and with M2 to M5
+raised by 10% (the lane's wire capacitance went from 47.0 to 50.9 pF) the
+lane keeps +37.1 ps of setup and +8.6 ps of hold at FF, and the top +10.1 ps
+and +13.0 ps. The top had not kept the plan's 5% setup margin for this (50 ps),
+only +11.3 ps, and lost 1.2 ps of it. The ECO's layouts are those of the frozen design, and each level has its own
+sign-off configuration on the raised extraction.

@@ -19,8 +19,16 @@ run   what                                 stage reached   WNS (ps)   TNS      h
 05    top, second sign-off (no DRC)        sign-off        +11.0      0        +13.1 FF   0         n/a    IR 2.47%
 06    top, final sign-off (no DRC)         sign-off        +11.0      0        +13.1 FF   0         n/a    IR 4.45%
 06    top, DRC alone                       sign-off        n/a        n/a      n/a        n/a       0      330 windows
+07    top, mesh with five pairs (old RTL)  sign-off, ir    n/a        n/a      n/a        0         n/a    IR 2.26%
+07    top, mesh with ten pairs (old RTL)   sign-off, ir    n/a        n/a      n/a        0         n/a    IR 1.65%
+07    top, new reset, first layout         sign-off        n/a        n/a      n/a        0         n/a    crossings FAIL
+07    lane, bench of the second review     sign-off        +40.1      0        +8.3 FF    0         0      PASS, 28 checks
+07    top, second review, final            sign-off        +11.3      0        +13.1 FF   0         0      PASS, 29 checks
+08    lane, kit-update ECO                 sign-off        +37.1      0        +8.6 FF    0         0      0 cells changed
+08    top, kit-update ECO                  sign-off        +10.1      0        +13.0 FF   0         0      0 cells changed
 ====  ===================================  ==============  =========  =======  =========  ========  =====  ===============
 
 Records: `first synthesis <01-first-synthesis.rst>`_, `first bench runs
 <02-first-bench-on-rtl.rst>`_, `first placement <03-first-placement.rst>`_, `lane sign-off <04-lane-signoff.rst>`_,
-`top back end <05-top-backend.rst>`_, `final sign-off and own checks <06-final-signoff.rst>`_.
+`top back end <05-top-backend.rst>`_, `final sign-off and own checks <06-final-signoff.rst>`_,
+`second review, top mesh and sign-off <07-second-review-and-mesh.rst>`_, `kit-update ECO <08-kit-update-eco.rst>`_.

@@ -1,7 +1,7 @@
 name,figure,value
-lfs_lane,bench_sb_cycles,2279
-lfs_lane,bench_sb_interval_cycles,2264
-lfs_lane,bench_superblocks_per_second,441696
+lfs_lane,bench_sb_cycles,2281
+lfs_lane,bench_sb_interval_cycles,2281
+lfs_lane,bench_superblocks_per_second,438404
 lfs_lane,cell_area_um2,5441.91
 lfs_lane,core_area_um2,21385.7
 lfs_lane,die_area_um2,21385.7
@@ -9,24 +9,24 @@ lfs_lane,excepted_endpoints,0
 lfs_lane,exceptions,2
 lfs_lane,hold_slack_ns,0.008343
 lfs_lane,period_ns,1
-lfs_lane,power_mw,53.4682
+lfs_lane,power_mw,53.4212
 lfs_lane,setup_slack_ns,0.040089
 lfs_lane,synth_cells,29168
 lfs_lane,timed_endpoints,28924
 lfs_lane,wire_length_um,296561
-lfs_top,bench_sb_cycles,2279
-lfs_top,bench_sb_interval_cycles,2264
-lfs_top,bench_superblocks_per_second,441696
-lfs_top,cell_area_um2,4039.13
+lfs_top,bench_sb_cycles,2281
+lfs_top,bench_sb_interval_cycles,2281
+lfs_top,bench_superblocks_per_second,438404
+lfs_top,cell_area_um2,4336.94
 lfs_top,core_area_um2,18599.4
 lfs_top,die_area_um2,162757
-lfs_top,excepted_endpoints,1656
+lfs_top,excepted_endpoints,914
 lfs_top,exceptions,11
-lfs_top,hold_slack_ns,0.013071
+lfs_top,hold_slack_ns,0.013132
 lfs_top,max_delays_ns,11
 lfs_top,period_ns,1
-lfs_top,power_mw,339.513
-lfs_top,setup_slack_ns,0.011025
-lfs_top,synth_cells,16402
-lfs_top,timed_endpoints,30168
-lfs_top,wire_length_um,412667
+lfs_top,power_mw,339.346
+lfs_top,setup_slack_ns,0.011308
+lfs_top,synth_cells,16697
+lfs_top,timed_endpoints,30664
+lfs_top,wire_length_um,426154
