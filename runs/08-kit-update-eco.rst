@@ -47,4 +47,24 @@ layout itself. The patched LEF is not given as ``platform.lef``, since it
 states no resistance and sign-off would then take the drop's resistances
 from it.
 
-ECO_SIGNOFF
+Sign-off
+--------
+
+``signoff run signoff/lfs_lane_eco.toml --record`` (55 minutes at -j 4):
+**SIGNOFF PASS**, 29 checks, with ``frozen`` among them:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed, 3014 s
+   SIGNOFF PASS lfs_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+A first run of the top's ECO sign-off, started beside the lane's, stopped on
+``power`` and ``ir`` because the lane's report did not yet exist (``there is
+no file build/eco/signoff_lane/report.json``); it was stopped and run again
+once the lane's run had ended. That second run (``--record -j 14``) had
+passed 27 checks (``frozen``, ``slack``, ``crossings``, ``mutants``, ``ir``
+and the rest) with ``drc`` and ``routing`` still running when this record
+was written, so the top's ECO is not yet signed off in one run. Its DRC
+checks the same layout as the frozen top's, which passed.
