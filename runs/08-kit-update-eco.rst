@@ -63,8 +63,13 @@ Sign-off
 A first run of the top's ECO sign-off, started beside the lane's, stopped on
 ``power`` and ``ir`` because the lane's report did not yet exist (``there is
 no file build/eco/signoff_lane/report.json``); it was stopped and run again
-once the lane's run had ended. That second run (``--record -j 14``) had
-passed 27 checks (``frozen``, ``slack``, ``crossings``, ``mutants``, ``ir``
-and the rest) with ``drc`` and ``routing`` still running when this record
-was written, so the top's ECO is not yet signed off in one run. Its DRC
-checks the same layout as the frozen top's, which passed.
+once the lane's run had ended. That second run (``--record -j 14``, 47
+minutes) gave **SIGNOFF PASS**, 30 checks:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 164 s
+   PASS  slack        36 of 36 items passed, 232 s
+   PASS  ir           2 of 2 items passed, 1223 s
+   PASS  routing      6 of 6 items passed, 2015 s
+   SIGNOFF PASS lfs_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
