@@ -1,6 +1,8 @@
 # Limits of the top level, from the specification
 kind = "block"
 kit = "asap7"
+# cells: a ceiling on synthesis at twice the specification's estimate of
+# 16,000 cells at the top, because synthesis settings alone move the count by half
 cells = 32000
 
 [limits]
@@ -63,3 +65,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_sb_interval_cycles"
 max = 4080
+
+# Outline: a 3:2 rectangle around six lanes at 53% utilization, channels of
+# at most 12 um and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 186000
