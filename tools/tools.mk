@@ -6,7 +6,7 @@ POPPY ?= poppy
 EQCHECK ?= eqcheck
 
 # Every tool run is pinned to this many threads.
-TOOL_THREADS ?= 4
+TOOL_THREADS ?= 8
 
 # Synthesis, set up by SYNTH_TOP, SYNTH_OUT, SYNTH_RTL, SYNTH_SDC and
 # SYNTH_BLACKBOXES in the environment
