@@ -16,25 +16,31 @@ set_dont_use $kit_dont_use
 set block [ord::get_db_block]
 
 # Outline
-# The eight macros stand in one row along the south edge, so the width is
-# their 100.3 um plus four channels of about 12 um for the banks' registers.
-# The height gives 53% utilization with the macros counted, from the first
-# synthesis of the full lane:
+# The eight macros stand in one row along the south edge, and the bank
+# channels and the band along the north edge take the rest. The area is the
+# routed lane's own at 53% utilization with the macros counted:
 #
-#   standard cells                       4,458 um2
-#   macros, 4 x 1,375.9 + 4 x 344.0      6,880 um2
-#   together                            11,338 um2
-#   core at 53%                         21,392 um2
-#   width, 2,778 sites of 0.054 um     150.012 um
-#   height, 528 rows of 0.27 um        142.56 um
-#   core                                21,386 um2 (53.0%)
+#   standard cells after scan, tree and repair     5,442 um2
+#   macros and taps                                7,120 um2
+#   together                                      12,562 um2
+#   die at 53%                                    23,702 um2
+#
+# The shape follows from the top, which must come out exactly 3:2 around
+# three columns and two rows of lanes with 12 um channels, a 40 um spine and
+# 2 um edges: 3 W + 28 = 1.5 (2 H + 44), so W = H + 12.67 um. With
+# W H = 23,702 um2 that gives H = 147.7 and W = 160.4 um, rounded up to
+# whole rows (an even count) and whole sites:
+#
+#   height, 548 rows of 0.27 um     147.960 um
+#   width, 2,974 sites of 0.054 um  160.596 um
+#   die                             23,762 um2 (52.9%)
 #
 # Core and die are the same, as the lane has no ring: the top's straps meet
 # the lane's grid on M6.
 set site_width 0.054
 set row_height 0.27
-set die_width [expr {2778 * $site_width}]
-set die_height [expr {528 * $row_height}]
+set die_width [expr {2974 * $site_width}]
+set die_height [expr {548 * $row_height}]
 initialize_floorplan -site $kit_site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height]
