@@ -259,18 +259,18 @@ proc report_stage {stage} {
         continue
       }
       set view [expr {$corner eq "SS" ? $::env(TOP_LANE_LIB) : $::env(TOP_LANE_LIB_FAST)}]
-      foreach lane [lsort -dictionary [get_cells -filter "ref_name == lfs_lane"]] {
-        set lane_pin [get_pins [get_full_name $lane]/clk]
+      foreach lane [lsort -dictionary [lmap cell [get_cells -filter "ref_name == lfs_lane"] {get_full_name $cell}]] {
+        set lane_pin [get_pins $lane/clk]
         set pin_time [pin_arrival $lane_pin clk $corner]
         set insertion [view_insertion $view clk [pin_slew $lane_pin $corner]]
         puts $file [format "%s %s lane %s: clock pin %.1f ps, view insertion %.1f ps, lane registers %.1f ps, %.1f ps from the mean" \
-          $clock $corner [get_full_name $lane] $pin_time $insertion [expr {$pin_time + $insertion}] \
+          $clock $corner $lane $pin_time $insertion [expr {$pin_time + $insertion}] \
           [expr {$pin_time + $insertion - $mean}]]
       }
-      foreach ram [lsort -dictionary [get_cells -filter "ref_name == fakeram7_128x64"]] {
-        set pin_time [pin_arrival [get_pins [get_full_name $ram]/clk] clk $corner]
+      foreach ram [lsort -dictionary [lmap cell [get_cells -filter "ref_name == fakeram7_128x64"] {get_full_name $cell}]] {
+        set pin_time [pin_arrival [get_pins $ram/clk] clk $corner]
         puts $file [format "%s %s macro %s: clock pin %.1f ps, %.1f ps before the mean" \
-          $clock $corner [get_full_name $ram] $pin_time [expr {$mean - $pin_time}]]
+          $clock $corner $ram $pin_time [expr {$mean - $pin_time}]]
       }
     }
   }

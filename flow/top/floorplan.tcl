@@ -16,7 +16,8 @@ read_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-set lanes [lsort -dictionary [get_cells -filter "ref_name == lfs_lane"]]
+# Lanes by instance name, so u_lane0 lands in the south-west corner
+set lanes [lsort -dictionary [lmap lane [get_cells -filter "ref_name == lfs_lane"] {get_full_name $lane}]]
 if {[llength $lanes] != $lane_columns * $lane_rows} {
   error "expected [expr {$lane_columns * $lane_rows}] lanes, found [llength $lanes]"
 }
@@ -82,7 +83,7 @@ foreach lane $lanes {
     set y [expr {$margin_y + $lane_height + $spine_height}]
     set orientation MX
   }
-  place_macro -macro_name [get_full_name $lane] -location [list $x $y] -orientation $orientation
+  place_macro -macro_name $lane -location [list $x $y] -orientation $orientation
   incr index
 }
 
@@ -93,18 +94,18 @@ set spine_middle [expr {($spine_bottom + $spine_top) / 2.0}]
 # mode-info macros
 # The two macros stand back to back at the middle of the spine, the first with its pin edge
 # to the west and the second mirrored with its pin edge to the east.
-set rams [lsort -dictionary [get_cells -filter "ref_name == fakeram7_128x64"]]
+set rams [lsort -dictionary [lmap ram [get_cells -filter "ref_name == fakeram7_128x64"] {get_full_name $ram}]]
 if {[llength $rams] != 2} {
   error "expected 2 mode-info macros, found [llength $rams]"
 }
-set ram_master [[$block findInst [get_full_name [lindex $rams 0]]] getMaster]
+set ram_master [[$block findInst [lindex $rams 0]] getMaster]
 set ram_width [expr {[$ram_master getWidth] / double($dbu)}]
 set ram_height [expr {[$ram_master getHeight] / double($dbu)}]
 set ram_y [expr {$spine_middle - $ram_height / 2.0}]
 set ram_gap $macro_halo_x
-place_macro -macro_name [get_full_name [lindex $rams 0]] \
+place_macro -macro_name [lindex $rams 0] \
   -location [list [expr {$die_width / 2.0 - $ram_gap / 2.0 - $ram_width}] $ram_y] -orientation R0
-place_macro -macro_name [get_full_name [lindex $rams 1]] \
+place_macro -macro_name [lindex $rams 1] \
   -location [list [expr {$die_width / 2.0 + $ram_gap / 2.0}] $ram_y] -orientation MY
 
 foreach inst [$block getInsts] {

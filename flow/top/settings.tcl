@@ -25,6 +25,9 @@ set routing_adjustment 0.25
 
 # placement
 set placement_density 0.60
+# west end of the spine that holds the stream's capture register, about 125 um2 of flops
+# and their port and hold buffers
+set receiver_width 12.0
 set tap_distance 25
 
 # clock tree
