@@ -129,13 +129,15 @@ $(LANE_DIR)/lfs_lane.gds: $(LANE_DIR)/5_route.def flow/lane/stream.py
 	@! grep -i 'warning.*via' $(LANE_DIR)/logs/6_gds.log
 	@tail -1 $(LANE_DIR)/logs/6_gds.log
 
-# Picture of the routed lane, drawn by OpenROAD from the DEF
+# Picture of the routed lane: macros, cells and straps from the DEF, drawn by KLayout
 lane-route-image: $(LANE_DIR)/lfs_lane_routed.png
 
-$(LANE_DIR)/lfs_lane_routed.png: $(LANE_DIR)/5_route.def flow/top/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_LEFS= IMAGE_PNG=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_DENSITY=0 \
-	  $(OPENROAD) -no_splash -exit -threads $(TOOL_THREADS) flow/top/image.tcl > $(LANE_DIR)/logs/route_image.log 2>&1
-	@test -s $@
+$(LANE_DIR)/lfs_lane_routed.png: $(LANE_DIR)/5_route.def flow/common/picture.py
+	@mkdir -p $(LANE_DIR)/logs
+	$(KLAYOUT) -zz -rd def_file=$< -rd lefs="$(LANE_LEFS)" -rd straps="M6,M5" -rd label_macros=1 \
+	  -rd width=600 -rd out=$@ -r flow/common/picture.py > $(LANE_DIR)/logs/route_image.log 2>&1 \
+	  || { tail -5 $(LANE_DIR)/logs/route_image.log; exit 1; }
+	@tail -1 $(LANE_DIR)/logs/route_image.log
 
 # The slow corner's session also writes the LEF.
 $(LANE_DIR)/lfs_lane.lef $(LANE_DIR)/lfs_lane_SS.lib &: $(LANE_DIR)/5_route.odb $(LANE_DIR)/abstract.sha256

@@ -115,10 +115,13 @@ lane-image: $(TOP_DIR)/lfs_lane.png
 # The top's picture shows the routed layout once there is one, else the placed one.
 TOP_IMAGE_DEF = $(if $(wildcard $(TOP_DIR)/route.def),$(TOP_DIR)/route.def,$(TOP_DIR)/placed.def)
 
-$(TOP_DIR)/lfs_top.png: $(TOP_IMAGE_DEF) $(TOP_LANE_LEF) flow/top/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_LEFS="$(TOP_LANE_LEF)" IMAGE_PNG=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_DENSITY=1 \
-	  $(OPENROAD) -no_splash -exit -threads $(TOOL_THREADS) flow/top/image.tcl > $(TOP_DIR)/logs/image.log 2>&1
-	@test -s $@
+# The inset window straddles the top edge of u_lane2 and the spine.
+$(TOP_DIR)/lfs_top.png: $(TOP_IMAGE_DEF) $(TOP_LANE_LEF) flow/common/picture.py
+	@mkdir -p $(TOP_DIR)/logs
+	$(KLAYOUT) -zz -rd def_file=$< -rd lefs="$(TOP_STREAM_LEFS)" -rd straps="M8 M9,M7" \
+	  -rd inset="300 135 330 165" -rd width=800 -rd out=$@ -r flow/common/picture.py \
+	  > $(TOP_DIR)/logs/image.log 2>&1 || { tail -5 $(TOP_DIR)/logs/image.log; exit 1; }
+	@tail -1 $(TOP_DIR)/logs/image.log
 
 $(TOP_DIR)/lfs_lane.png: $(LANE_PLACED_DEF) flow/top/image.tcl
 	@mkdir -p $(TOP_DIR)/logs
