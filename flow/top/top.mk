@@ -19,10 +19,16 @@ top-route: $(TOP_DIR)/route.odb
 top-gds: $(TOP_DIR)/lfs_top.gds
 
 # Lane abstract for routing
-$(TOP_DIR)/lfs_lane.lef: $(LANE_DIR)/5_route.odb flow/top/lane_abstract.tcl flow/top/pin_shapes.py
+# The abstract is replaced only when its content changes, so the top's stages after it
+# are not redone for an unchanged lane.
+$(TOP_DIR)/lane_abstract.sha256: $(LANE_DIR)/5_route.odb flow/top/lane_abstract.tcl flow/top/pin_shapes.py $(LAYOUT_HOOKS) FORCE
+	$(content_stamp)
+
+$(TOP_DIR)/lfs_lane.lef: $(TOP_DIR)/lane_abstract.sha256
 	@mkdir -p $(TOP_DIR)/logs
 	LANE_EDGE_LEF=$(TOP_DIR)/lfs_lane_edge.lef $(LAYOUT) -log $(TOP_DIR)/logs/lane_abstract.log flow/top/lane_abstract.tcl > /dev/null
-	python3 flow/top/pin_shapes.py $(TOP_DIR)/lfs_lane_edge.lef $@
+	python3 flow/top/pin_shapes.py $(TOP_DIR)/lfs_lane_edge.lef $@.new
+	@if cmp -s $@.new $@; then rm $@.new; touch -r $@ $<; else mv $@.new $@; fi
 
 # Stages
 # Each stage reads the database of the stage before it and writes its own.
