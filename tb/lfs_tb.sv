@@ -8,7 +8,7 @@ module lfs_tb;
   localparam int RS_BEATS = 480;
   localparam int MI_BEATS = 78;
   localparam int MAX_CASE = 16;
-  localparam int MAX_PLAN = 24;
+  localparam int MAX_PLAN = 48;
   localparam int MAX_EVENTS = 64;
   localparam int MAX_HISTORY = 256;
   localparam int NO_LIMIT = 32'h7fff_ffff;
@@ -36,6 +36,7 @@ module lfs_tb;
   localparam real EDGE_TOLERANCE = 0.0005;
   localparam logic [15:0] TAG_BASE = 16'hFFFA;
   localparam int SYNC_EDGES = 3;
+  localparam int SWEEP_PULSES = 24;
 
   // Design ports
   logic clk;
@@ -1517,6 +1518,7 @@ module lfs_tb;
 
     core_reset_pulse(0, 1, pulse_offset);
     core_reset_pulse(2, 3, pulse_offset + 1);
+    core_reset_sweep();
   endtask
 
   // A reset of one clock edge in test mode, while the horizontal pass writes
@@ -1551,6 +1553,76 @@ module lfs_tb;
     @(posedge clk);
     core_reset_release();
     $display("core_reset: reset pulse of one clock edge in test mode, %0d cycles after the first beat", cycle - start);
+    wait_cycles(4);
+    @(negedge clk);
+    test_mode = 1'b0;
+    closing_checks();
+  endtask
+
+  // One-edge resets in test mode over the last cycles of a superblock
+  // Winner selection sees the pin at once and the lanes a cycle later, so a pulse on
+  // the edge where the lanes raise err_valid could let the killed superblock's sums
+  // through. That edge lies a fixed number of cycles before the result, so we time a
+  // full superblock from its first beat to its result and then kill one superblock with
+  // a pulse on each of the SWEEP_PULSES edges before res_valid would rise. No result
+  // may appear until the two superblocks after the last pulse, which must match the model.
+  task automatic core_reset_sweep();
+    int rs_start [SWEEP_PULSES+1];
+    int mi_start [SWEEP_PULSES+1];
+    int offered;
+    longint start;
+    longint result_delay;
+    longint offset;
+    watchdog_limit = cycle + 4000 * (SWEEP_PULSES + 4) + 20000;
+
+    // Result delay of an undisturbed superblock
+    plan_rs(0, 0, RS_BEATS);
+    plan_mi(0, 0, MI_BEATS, 1'b1);
+    expect_result(0);
+    offered = results_offered;
+    wait (rs_position > rs_plan_length - RS_BEATS);
+    start = current_first_cycle;
+    wait (results_offered > offered);
+    if (offered >= MAX_EVENTS) begin
+      fail("core_reset: too many results to time the sweep");
+      return;
+    end
+    result_delay = result_offer_cycle[offered] - start;
+    wait_results();
+    $display("core_reset: result offered %0d cycles after the superblock's first beat", result_delay);
+
+    for (int pulse = 0; pulse <= SWEEP_PULSES; pulse++) begin
+      rs_start[pulse] = rs_plan_length;
+      mi_start[pulse] = mi_plan_length;
+      plan_rs(pulse % 4, 0, RS_BEATS);
+      plan_mi(pulse % 4, 0, MI_BEATS, 1'b1);
+    end
+    plan_rs(1, 0, RS_BEATS);
+    plan_mi(1, 0, MI_BEATS, 1'b1);
+    expect_result(0);
+    expect_result(1);
+
+    // The pin falls after the edge that ends cycle start + offset and is low at the
+    // next one, which must come before the edge where res_valid would rise.
+    @(negedge clk);
+    test_mode = 1'b1;
+    for (int pulse = 0; pulse < SWEEP_PULSES; pulse++) begin
+      offset = result_delay - SWEEP_PULSES - 2 + pulse;
+      wait (rs_position > rs_start[pulse]);
+      start = current_first_cycle;
+      wait (cycle >= start + offset);
+      rs_jump = rs_start[pulse + 1];
+      mi_jump = mi_start[pulse + 1];
+      core_reset_assert();
+      @(posedge clk);
+      core_reset_release();
+      if (expected_position != expected_length - 4) begin
+        fail($sformatf("core_reset: a result appeared before the reset pulse %0d cycles after the first beat took effect",
+                       offset + 1));
+      end
+    end
+    $display("core_reset: %0d superblocks killed by one-edge resets %0d to %0d cycles after their first beat, result due at %0d",
+             SWEEP_PULSES, result_delay - SWEEP_PULSES - 1, result_delay - 2, result_delay);
     wait_cycles(4);
     @(negedge clk);
     test_mode = 1'b0;
