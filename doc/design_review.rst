@@ -201,4 +201,16 @@ from the specification and run on the design as it stands.
        and drive their pins straight from flops, so the pins change only on
        clock edges.
      - bench ``reset_edges``; the top's sign-off port timing and crossings
+   * - R18
+     - In test mode the reset synchronizers are bypassed, and the lanes
+       register their reset once, so they enter reset a cycle after the top.
+       A core reset held for one rising edge at the end of a superblock's
+       horizontal pass leaves the lanes' sums to leave in the cycle after the
+       top's reset, and winner selection, already out of reset, takes them:
+       the killed superblock's result appears.
+     - medium
+     - Winner selection stays in reset until the lanes are, by a flop that
+       delays the top's reset the way the lanes' input register does.
+     - bench ``core_reset``, last phase: 24 one-edge resets in test mode on
+       the edges before the result, failing on the RTL before the fix
 

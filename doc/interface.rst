@@ -316,10 +316,10 @@ Test mode
 ``test_mode`` = 1 bypasses both reset synchronizers, so ``rst_n`` and
 ``apb_presetn`` reach the flip-flops and the handshake gates directly. The lanes register their
 reset once, so they enter and leave reset one ``clk`` cycle after the top.
-In test mode a core reset must therefore be held for at least two rising
-edges of ``clk``. A one-edge pulse can miss a lane's sums that leave in the
-same cycle, and that superblock's result then still appears. In function
-mode the synchronizer always holds the reset for two edges or more. ``scan_en`` = 1 shifts every
+Winner selection therefore stays in reset for one more cycle than the rest
+of the top, until the lanes are in reset too, so a core reset held for a
+single rising edge of ``clk`` also kills every superblock in flight and no
+result of one appears. ``scan_en`` = 1 shifts every
 chain by one flip-flop a rising clock edge and opens every clock gate. Chain k
 runs from ``scan_in[k]`` to ``scan_out[k]``:
 

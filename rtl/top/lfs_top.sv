@@ -38,6 +38,8 @@ module lfs_top #(
   logic                             core_rst_n;
   logic                             core_early_rst_n;
   logic                             apb_rst_n;
+  logic                             lane_rst_n;
+  logic                             select_rst_n;
 
   logic [COLUMNS-1:0]               column_valid;
   logic [COLUMNS-1:0]               column_chroma;
@@ -133,6 +135,15 @@ module lfs_top #(
   );
 
   assign apb_pready = apb_rst_n;
+
+  // The lanes register their reset once, so they enter and leave reset a cycle
+  // after the top. Winner selection stays in reset until the lanes are, so sums
+  // that a lane sends in the cycle after a one-edge reset are never taken.
+  always_ff @(posedge clk) begin
+    lane_rst_n <= core_rst_n;
+  end
+
+  assign select_rst_n = core_rst_n & lane_rst_n;
 
   // receiver and broadcast
   lfs_rx #(
@@ -269,7 +280,7 @@ module lfs_top #(
     .NUM_LANES (NUM_LANES)
   ) u_sel (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (select_rst_n),
     .early_rst_n     (core_early_rst_n),
     .err_valid       (err_valid),
     .err_luma        (err_luma),
