@@ -75,3 +75,23 @@ reason = "scan flops and chains are added by the layout flow, after synthesis"
 what = "unread_input"
 names = ["test_mode"]
 reason = "no cell of the lane reads test_mode; the port is kept so that every lane has the top's test pins"
+
+# The lane's own bench, which drives the slot protocol directly
+[[extra_bench]]
+top = "lfs_lane_tb"
+files = ["tb/lane/lfs_lane_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=plain +case=workload",
+  "+test=loose +case=lengths +seed=1",
+  "+test=loose +case=levels +seed=2",
+  "+test=loose +case=borders +seed=3",
+  "+test=loose +case=blocks +seed=4",
+  "+test=loose +case=random +seed=5",
+  "+test=loose +case=row +seed=6",
+  "+test=pause +case=lengths +seed=7",
+  "+test=pause +case=random +seed=8",
+  "+test=chroma +case=workload +seed=9",
+  "+test=source_read +case=borders +seed=10",
+  "+test=reset +case=workload +seed=11"
+]
