@@ -108,6 +108,18 @@ targets-negative:
 	  --lane-report $(TARGETS_LANE_REPORT) --top-report $(TARGETS_TOP_REPORT) > $(TARGETS_DIR)/negative.log || true
 	grep -q '^FAIL  lane/slvt_share' $(TARGETS_DIR)/negative.log
 	@echo "targets-negative: the SLVT item failed on 40% SLVT, as it must"
+	awk '$$1 == "die_width_um" { $$2 = 150.012 } $$1 == "die_height_um" { $$2 = 142.56 } \
+	  $$1 == "core_area_um2" { $$2 = 150.012 * 142.56 } { print }' $(TARGETS_DIR)/lane.txt > $(TARGETS_DIR)/lane_outline.txt
+	python3 scripts/check_targets.py --lane $(TARGETS_DIR)/lane_outline.txt --top $(TARGETS_DIR)/top.txt \
+	  --lane-report $(TARGETS_LANE_REPORT) --top-report $(TARGETS_TOP_REPORT) > $(TARGETS_DIR)/negative_outline.log || true
+	grep -q '^FAIL  lane/utilization' $(TARGETS_DIR)/negative_outline.log
+	@echo "targets-negative: the utilization item failed on the 150.012 x 142.56 um outline, as it must"
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["synth_cells"] = 20000; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(TARGETS_LANE_REPORT) $(TARGETS_DIR)/lane_small.json
+	python3 scripts/check_targets.py --lane $(TARGETS_DIR)/lane.txt --top $(TARGETS_DIR)/top.txt \
+	  --lane-report $(TARGETS_DIR)/lane_small.json --top-report $(TARGETS_TOP_REPORT) > $(TARGETS_DIR)/negative_size.log || true
+	grep -q '^FAIL  planned_size' $(TARGETS_DIR)/negative_size.log
+	@echo "targets-negative: the planned-size item failed on lanes of 20,000 cells, where eight lanes are nearer, as it must"
 
 # Flat timing at SS and FF on both levels' sign-off netlists and parasitics
 FLAT_DIR := $(CHECKS_DIR)/flat

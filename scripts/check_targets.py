@@ -13,9 +13,8 @@ import sys
 
 SLVT_SHARE_MAX = 0.32
 LANE_UTILIZATION = 0.53
-# The specification gives no tolerance for "near 53%"; its first placement
-# (58%) is called near, so six points either way are taken here.
-LANE_UTILIZATION_TOLERANCE = 0.06
+# one point either way, as the outline's goal in the limits allows
+LANE_UTILIZATION_TOLERANCE = 0.01
 LANE_ASPECT = (0.9, 1.1)
 TOP_ASPECT = 1.5
 TOP_ASPECT_TOLERANCE = 0.01
@@ -23,6 +22,12 @@ CHANNEL_MAX_UM = 12.0
 TOP_SIGNAL_LAYER = {"lane": 6, "top": 7}
 POWER_ONLY_LAYERS = ("M8", "M9")
 IR_TOTAL_MAX_PCT = 3.0
+# The requirements plan about 172,000 cells with six lanes and accept six or
+# eight. The count that synthesis gives must be nearer that plan with the
+# lanes built than with the other count.
+PLANNED_CELLS = 172000
+LANES_BUILT = 6
+LANES_OTHER = 8
 
 
 class Judge:
@@ -117,6 +122,15 @@ def ir_by_rail(path):
     return rails
 
 
+def synth_cells(path):
+    with open(path) as handle:
+        report = json.load(handle)
+    figure = report.get("figures", {}).get("synth_cells")
+    if figure is None:
+        raise ValueError(f"{path} has no figure synth_cells")
+    return float(figure)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--lane", required=True, help="figures of the lane's database")
@@ -144,6 +158,18 @@ def main():
                        f"lane {lane[rail]:.2f}% + top {top[rail]:.2f}% = {total:.2f}% (at most {IR_TOTAL_MAX_PCT}%)")
     except (OSError, ValueError, json.JSONDecodeError) as error:
         judge.item("ir", False, str(error))
+
+    try:
+        lane_cells = synth_cells(arguments.lane_report)
+        top_cells = synth_cells(arguments.top_report)
+        built = LANES_BUILT * lane_cells + top_cells
+        other = LANES_OTHER * lane_cells + top_cells
+        judge.item("planned_size", abs(built - PLANNED_CELLS) < abs(other - PLANNED_CELLS),
+                   f"{LANES_BUILT} lanes of {lane_cells:,.0f} and a top of {top_cells:,.0f} give {built:,.0f} cells "
+                   f"({built / PLANNED_CELLS - 1:+.1%} on the planned {PLANNED_CELLS:,}), "
+                   f"{LANES_OTHER} lanes would give {other:,.0f} ({other / PLANNED_CELLS - 1:+.1%})")
+    except (OSError, ValueError, json.JSONDecodeError) as error:
+        judge.item("planned_size", False, str(error))
 
     print(f"targets: {judge.failures} failed")
     return 1 if judge.failures else 0
