@@ -111,10 +111,10 @@ $(ECO_TOP_GDS): $(ECO_TOP_DEF) $(ECO_LANE_GDS) $(ECO_TOP_LANE_LEF) $(KIT_UPDATE_
 # Sign-off
 # The top's run reads the ECO lane's, so the lane goes first.
 signoff-eco-lane: $(ECO_LANE_GDS) $(ECO_LANE_VIEWS)
-	$(SIGNOFF) run signoff/lfs_lane_eco.toml -j $(SIGNOFF_CORES) --out $(ECO_DIR)/signoff_lane
+	$(SIGNOFF) run signoff/lfs_lane_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff_lane
 
 signoff-eco-top: $(ECO_TOP_GDS)
-	$(SIGNOFF) run signoff/lfs_top_eco.toml -j $(SIGNOFF_CORES) --out $(ECO_DIR)/signoff_top
+	$(SIGNOFF) run signoff/lfs_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff_top
 
 # Own checks
 # The patched files must differ from the installed ones by exactly 10% on M2

@@ -43,27 +43,27 @@ ci: model-check
 	@echo "CI: model, function, flow, equivalence, floorplan and early sign-off checks passed"
 
 # Sign-off of every level from a clean checkout
-# The lane is signed off first, because the top's 'levels' check reads the
-# lane's own run. The project's own checks follow, each with its negative
-# test. Every step runs even when an earlier one fails, and the target fails
-# if any did.
+# The lanes are signed off first, frozen and ECO side by side, because each
+# top's 'levels', power and drop checks read its lane's own run. The project's
+# own checks follow, each with its negative test. Every step runs even when
+# an earlier one fails, and the target fails if any did. SIGNOFF_FLAGS passes
+# options such as --release to the four runs.
 .PHONY: signoff signoff-lane signoff-top own-checks eco-checks
 SIGNOFF_DIR := $(BUILD)/signoff
+SIGNOFF_FLAGS ?=
 
 signoff:
 	status=0; \
-	$(MAKE) signoff-lane || status=1; \
-	$(MAKE) signoff-top || status=1; \
-	$(MAKE) signoff-eco-lane || status=1; \
-	$(MAKE) signoff-eco-top || status=1; \
+	$(MAKE) -j 2 signoff-lane signoff-eco-lane || status=1; \
+	$(MAKE) -j 2 signoff-top signoff-eco-top || status=1; \
 	$(MAKE) -k own-checks eco-checks || status=1; \
 	exit $$status
 
 signoff-lane: lane-gds lane-abstract
-	$(SIGNOFF) run signoff/lfs_lane.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/lfs_lane
+	$(SIGNOFF) run signoff/lfs_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/lfs_lane
 
 signoff-top: top-gds
-	$(SIGNOFF) run signoff/lfs_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/lfs_top
+	$(SIGNOFF) run signoff/lfs_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/lfs_top
 
 own-checks: reset-x reset-x-negative scan-shift scan-shift-negative targets targets-negative flat-timing flat-timing-negative
 
