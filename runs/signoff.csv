@@ -2,33 +2,33 @@ name,figure,value
 lfs_lane,bench_sb_cycles,2281
 lfs_lane,bench_sb_interval_cycles,2281
 lfs_lane,bench_superblocks_per_second,438404
-lfs_lane,cell_area_um2,5441.91
-lfs_lane,core_area_um2,21385.7
-lfs_lane,die_area_um2,21385.7
+lfs_lane,cell_area_um2,5438.73
+lfs_lane,core_area_um2,23761.8
+lfs_lane,die_area_um2,23761.8
 lfs_lane,excepted_endpoints,0
 lfs_lane,exceptions,2
-lfs_lane,hold_slack_ns,0.008343
+lfs_lane,hold_slack_ns,0.008756
 lfs_lane,period_ns,1
-lfs_lane,power_mw,53.4212
-lfs_lane,setup_slack_ns,0.040089
+lfs_lane,power_mw,53.2828
+lfs_lane,setup_slack_ns,0.041314
 lfs_lane,synth_cells,29168
 lfs_lane,timed_endpoints,28924
-lfs_lane,wire_length_um,296561
+lfs_lane,wire_length_um,299534
 lfs_lane_eco,bench_sb_cycles,2281
 lfs_lane_eco,bench_sb_interval_cycles,2281
 lfs_lane_eco,bench_superblocks_per_second,438404
-lfs_lane_eco,cell_area_um2,5441.91
-lfs_lane_eco,core_area_um2,21385.7
-lfs_lane_eco,die_area_um2,21385.7
+lfs_lane_eco,cell_area_um2,5438.73
+lfs_lane_eco,core_area_um2,23761.8
+lfs_lane_eco,die_area_um2,23761.8
 lfs_lane_eco,excepted_endpoints,0
 lfs_lane_eco,exceptions,2
-lfs_lane_eco,hold_slack_ns,0.008552
+lfs_lane_eco,hold_slack_ns,0.009281
 lfs_lane_eco,period_ns,1
-lfs_lane_eco,power_mw,53.5348
-lfs_lane_eco,setup_slack_ns,0.037069
+lfs_lane_eco,power_mw,53.3944
+lfs_lane_eco,setup_slack_ns,0.035627
 lfs_lane_eco,synth_cells,29168
 lfs_lane_eco,timed_endpoints,28924
-lfs_lane_eco,wire_length_um,296561
+lfs_lane_eco,wire_length_um,299534
 lfs_top,bench_sb_cycles,2281
 lfs_top,bench_sb_interval_cycles,2281
 lfs_top,bench_superblocks_per_second,438404
