@@ -36,8 +36,8 @@ keep = ["ports", "logic", "clock_tree"]
 reason = "kit-update ECO of the frozen routed top: cell swaps and timing repair only"
 
 [power]
-sources.VDD = [["M9", 29.700, 21.700], ["M9", 29.700, 23.700], ["M9", 29.700, 25.700], ["M9", 29.700, 27.700], ["M9", 29.700, 29.700], ["M9", 29.700, 31.700], ["M9", 29.700, 33.700], ["M9", 29.700, 35.700], ["M9", 29.700, 37.700], ["M9", 29.700, 129.700], ["M9", 29.700, 131.700], ["M9", 29.700, 133.700], ["M9", 29.700, 135.700], ["M9", 29.700, 137.700], ["M9", 29.700, 139.700], ["M9", 29.700, 141.700], ["M9", 29.700, 143.700], ["M9", 29.700, 145.700], ["M9", 29.700, 237.700], ["M9", 29.700, 239.700], ["M9", 29.700, 241.700], ["M9", 29.700, 243.700], ["M9", 29.700, 245.700], ["M9", 29.700, 247.700], ["M9", 29.700, 249.700], ["M9", 29.700, 251.700], ["M9", 29.700, 253.700], ["M9", 83.700, 75.700], ["M9", 83.700, 77.700], ["M9", 83.700, 79.700], ["M9", 83.700, 81.700], ["M9", 83.700, 83.700], ["M9", 83.700, 85.700], ["M9", 83.700, 87.700], ["M9", 83.700, 89.700], ["M9", 83.700, 91.700], ["M9", 83.700, 183.700], ["M9", 83.700, 185.700], ["M9", 83.700, 187.700], ["M9", 83.700, 189.700], ["M9", 83.700, 191.700], ["M9", 83.700, 193.700], ["M9", 83.700, 195.700], ["M9", 83.700, 197.700], ["M9", 83.700, 199.700], ["M9", 83.700, 291.700], ["M9", 83.700, 293.700], ["M9", 83.700, 295.700], ["M9", 83.700, 297.700], ["M9", 83.700, 299.700], ["M9", 83.700, 301.700], ["M9", 83.700, 303.700], ["M9", 83.700, 305.700], ["M9", 83.700, 307.700], ["M9", 137.700, 21.700], ["M9", 137.700, 23.700], ["M9", 137.700, 25.700], ["M9", 137.700, 27.700], ["M9", 137.700, 29.700], ["M9", 137.700, 31.700], ["M9", 137.700, 33.700], ["M9", 137.700, 35.700], ["M9", 137.700, 37.700], ["M9", 137.700, 129.700], ["M9", 137.700, 131.700], ["M9", 137.700, 133.700], ["M9", 137.700, 135.700], ["M9", 137.700, 137.700], ["M9", 137.700, 139.700], ["M9", 137.700, 141.700], ["M9", 137.700, 143.700], ["M9", 137.700, 145.700], ["M9", 137.700, 237.700], ["M9", 137.700, 239.700], ["M9", 137.700, 241.700], ["M9", 137.700, 243.700], ["M9", 137.700, 245.700], ["M9", 137.700, 247.700], ["M9", 137.700, 249.700], ["M9", 137.700, 251.700], ["M9", 137.700, 253.700], ["M9", 191.700, 75.700], ["M9", 191.700, 77.700], ["M9", 191.700, 79.700], ["M9", 191.700, 81.700], ["M9", 191.700, 83.700], ["M9", 191.700, 85.700], ["M9", 191.700, 87.700], ["M9", 191.700, 89.700], ["M9", 191.700, 91.700], ["M9", 191.700, 183.700], ["M9", 191.700, 185.700], ["M9", 191.700, 187.700], ["M9", 191.700, 189.700], ["M9", 191.700, 191.700], ["M9", 191.700, 193.700], ["M9", 191.700, 195.700], ["M9", 191.700, 197.700], ["M9", 191.700, 199.700], ["M9", 191.700, 291.700], ["M9", 191.700, 293.700], ["M9", 191.700, 295.700], ["M9", 191.700, 297.700], ["M9", 191.700, 299.700], ["M9", 191.700, 301.700], ["M9", 191.700, 303.700], ["M9", 191.700, 305.700], ["M9", 191.700, 307.700], ["M9", 245.700, 21.700], ["M9", 245.700, 23.700], ["M9", 245.700, 25.700], ["M9", 245.700, 27.700], ["M9", 245.700, 29.700], ["M9", 245.700, 31.700], ["M9", 245.700, 33.700], ["M9", 245.700, 35.700], ["M9", 245.700, 37.700], ["M9", 245.700, 129.700], ["M9", 245.700, 131.700], ["M9", 245.700, 133.700], ["M9", 245.700, 135.700], ["M9", 245.700, 137.700], ["M9", 245.700, 139.700], ["M9", 245.700, 141.700], ["M9", 245.700, 143.700], ["M9", 245.700, 145.700], ["M9", 245.700, 237.700], ["M9", 245.700, 239.700], ["M9", 245.700, 241.700], ["M9", 245.700, 243.700], ["M9", 245.700, 245.700], ["M9", 245.700, 247.700], ["M9", 245.700, 249.700], ["M9", 245.700, 251.700], ["M9", 245.700, 253.700], ["M9", 299.700, 75.700], ["M9", 299.700, 77.700], ["M9", 299.700, 79.700], ["M9", 299.700, 81.700], ["M9", 299.700, 83.700], ["M9", 299.700, 85.700], ["M9", 299.700, 87.700], ["M9", 299.700, 89.700], ["M9", 299.700, 91.700], ["M9", 299.700, 183.700], ["M9", 299.700, 185.700], ["M9", 299.700, 187.700], ["M9", 299.700, 189.700], ["M9", 299.700, 191.700], ["M9", 299.700, 193.700], ["M9", 299.700, 195.700], ["M9", 299.700, 197.700], ["M9", 299.700, 199.700], ["M9", 299.700, 291.700], ["M9", 299.700, 293.700], ["M9", 299.700, 295.700], ["M9", 299.700, 297.700], ["M9", 299.700, 299.700], ["M9", 299.700, 301.700], ["M9", 299.700, 303.700], ["M9", 299.700, 305.700], ["M9", 299.700, 307.700], ["M9", 353.700, 21.700], ["M9", 353.700, 23.700], ["M9", 353.700, 25.700], ["M9", 353.700, 27.700], ["M9", 353.700, 29.700], ["M9", 353.700, 31.700], ["M9", 353.700, 33.700], ["M9", 353.700, 35.700], ["M9", 353.700, 37.700], ["M9", 353.700, 129.700], ["M9", 353.700, 131.700], ["M9", 353.700, 133.700], ["M9", 353.700, 135.700], ["M9", 353.700, 137.700], ["M9", 353.700, 139.700], ["M9", 353.700, 141.700], ["M9", 353.700, 143.700], ["M9", 353.700, 145.700], ["M9", 353.700, 237.700], ["M9", 353.700, 239.700], ["M9", 353.700, 241.700], ["M9", 353.700, 243.700], ["M9", 353.700, 245.700], ["M9", 353.700, 247.700], ["M9", 353.700, 249.700], ["M9", 353.700, 251.700], ["M9", 353.700, 253.700], ["M9", 407.700, 75.700], ["M9", 407.700, 77.700], ["M9", 407.700, 79.700], ["M9", 407.700, 81.700], ["M9", 407.700, 83.700], ["M9", 407.700, 85.700], ["M9", 407.700, 87.700], ["M9", 407.700, 89.700], ["M9", 407.700, 91.700], ["M9", 407.700, 183.700], ["M9", 407.700, 185.700], ["M9", 407.700, 187.700], ["M9", 407.700, 189.700], ["M9", 407.700, 191.700], ["M9", 407.700, 193.700], ["M9", 407.700, 195.700], ["M9", 407.700, 197.700], ["M9", 407.700, 199.700], ["M9", 407.700, 291.700], ["M9", 407.700, 293.700], ["M9", 407.700, 295.700], ["M9", 407.700, 297.700], ["M9", 407.700, 299.700], ["M9", 407.700, 301.700], ["M9", 407.700, 303.700], ["M9", 407.700, 305.700], ["M9", 407.700, 307.700], ["M9", 461.700, 21.700], ["M9", 461.700, 23.700], ["M9", 461.700, 25.700], ["M9", 461.700, 27.700], ["M9", 461.700, 29.700], ["M9", 461.700, 31.700], ["M9", 461.700, 33.700], ["M9", 461.700, 35.700], ["M9", 461.700, 37.700], ["M9", 461.700, 129.700], ["M9", 461.700, 131.700], ["M9", 461.700, 133.700], ["M9", 461.700, 135.700], ["M9", 461.700, 137.700], ["M9", 461.700, 139.700], ["M9", 461.700, 141.700], ["M9", 461.700, 143.700], ["M9", 461.700, 145.700], ["M9", 461.700, 237.700], ["M9", 461.700, 239.700], ["M9", 461.700, 241.700], ["M9", 461.700, 243.700], ["M9", 461.700, 245.700], ["M9", 461.700, 247.700], ["M9", 461.700, 249.700], ["M9", 461.700, 251.700], ["M9", 461.700, 253.700]]
-sources.VSS = [["M9", 32.400, 75.700], ["M9", 32.400, 77.700], ["M9", 32.400, 79.700], ["M9", 32.400, 81.700], ["M9", 32.400, 83.700], ["M9", 32.400, 85.700], ["M9", 32.400, 87.700], ["M9", 32.400, 89.700], ["M9", 32.400, 91.700], ["M9", 32.400, 183.700], ["M9", 32.400, 185.700], ["M9", 32.400, 187.700], ["M9", 32.400, 189.700], ["M9", 32.400, 191.700], ["M9", 32.400, 193.700], ["M9", 32.400, 195.700], ["M9", 32.400, 197.700], ["M9", 32.400, 199.700], ["M9", 32.400, 291.700], ["M9", 32.400, 293.700], ["M9", 32.400, 295.700], ["M9", 32.400, 297.700], ["M9", 32.400, 299.700], ["M9", 32.400, 301.700], ["M9", 32.400, 303.700], ["M9", 32.400, 305.700], ["M9", 32.400, 307.700], ["M9", 86.400, 21.700], ["M9", 86.400, 23.700], ["M9", 86.400, 25.700], ["M9", 86.400, 27.700], ["M9", 86.400, 29.700], ["M9", 86.400, 31.700], ["M9", 86.400, 33.700], ["M9", 86.400, 35.700], ["M9", 86.400, 37.700], ["M9", 86.400, 129.700], ["M9", 86.400, 131.700], ["M9", 86.400, 133.700], ["M9", 86.400, 135.700], ["M9", 86.400, 137.700], ["M9", 86.400, 139.700], ["M9", 86.400, 141.700], ["M9", 86.400, 143.700], ["M9", 86.400, 145.700], ["M9", 86.400, 237.700], ["M9", 86.400, 239.700], ["M9", 86.400, 241.700], ["M9", 86.400, 243.700], ["M9", 86.400, 245.700], ["M9", 86.400, 247.700], ["M9", 86.400, 249.700], ["M9", 86.400, 251.700], ["M9", 86.400, 253.700], ["M9", 140.400, 75.700], ["M9", 140.400, 77.700], ["M9", 140.400, 79.700], ["M9", 140.400, 81.700], ["M9", 140.400, 83.700], ["M9", 140.400, 85.700], ["M9", 140.400, 87.700], ["M9", 140.400, 89.700], ["M9", 140.400, 91.700], ["M9", 140.400, 183.700], ["M9", 140.400, 185.700], ["M9", 140.400, 187.700], ["M9", 140.400, 189.700], ["M9", 140.400, 191.700], ["M9", 140.400, 193.700], ["M9", 140.400, 195.700], ["M9", 140.400, 197.700], ["M9", 140.400, 199.700], ["M9", 140.400, 291.700], ["M9", 140.400, 293.700], ["M9", 140.400, 295.700], ["M9", 140.400, 297.700], ["M9", 140.400, 299.700], ["M9", 140.400, 301.700], ["M9", 140.400, 303.700], ["M9", 140.400, 305.700], ["M9", 140.400, 307.700], ["M9", 194.400, 21.700], ["M9", 194.400, 23.700], ["M9", 194.400, 25.700], ["M9", 194.400, 27.700], ["M9", 194.400, 29.700], ["M9", 194.400, 31.700], ["M9", 194.400, 33.700], ["M9", 194.400, 35.700], ["M9", 194.400, 37.700], ["M9", 194.400, 129.700], ["M9", 194.400, 131.700], ["M9", 194.400, 133.700], ["M9", 194.400, 135.700], ["M9", 194.400, 137.700], ["M9", 194.400, 139.700], ["M9", 194.400, 141.700], ["M9", 194.400, 143.700], ["M9", 194.400, 145.700], ["M9", 194.400, 237.700], ["M9", 194.400, 239.700], ["M9", 194.400, 241.700], ["M9", 194.400, 243.700], ["M9", 194.400, 245.700], ["M9", 194.400, 247.700], ["M9", 194.400, 249.700], ["M9", 194.400, 251.700], ["M9", 194.400, 253.700], ["M9", 248.400, 75.700], ["M9", 248.400, 77.700], ["M9", 248.400, 79.700], ["M9", 248.400, 81.700], ["M9", 248.400, 83.700], ["M9", 248.400, 85.700], ["M9", 248.400, 87.700], ["M9", 248.400, 89.700], ["M9", 248.400, 91.700], ["M9", 248.400, 183.700], ["M9", 248.400, 185.700], ["M9", 248.400, 187.700], ["M9", 248.400, 189.700], ["M9", 248.400, 191.700], ["M9", 248.400, 193.700], ["M9", 248.400, 195.700], ["M9", 248.400, 197.700], ["M9", 248.400, 199.700], ["M9", 248.400, 291.700], ["M9", 248.400, 293.700], ["M9", 248.400, 295.700], ["M9", 248.400, 297.700], ["M9", 248.400, 299.700], ["M9", 248.400, 301.700], ["M9", 248.400, 303.700], ["M9", 248.400, 305.700], ["M9", 248.400, 307.700], ["M9", 302.400, 21.700], ["M9", 302.400, 23.700], ["M9", 302.400, 25.700], ["M9", 302.400, 27.700], ["M9", 302.400, 29.700], ["M9", 302.400, 31.700], ["M9", 302.400, 33.700], ["M9", 302.400, 35.700], ["M9", 302.400, 37.700], ["M9", 302.400, 129.700], ["M9", 302.400, 131.700], ["M9", 302.400, 133.700], ["M9", 302.400, 135.700], ["M9", 302.400, 137.700], ["M9", 302.400, 139.700], ["M9", 302.400, 141.700], ["M9", 302.400, 143.700], ["M9", 302.400, 145.700], ["M9", 302.400, 237.700], ["M9", 302.400, 239.700], ["M9", 302.400, 241.700], ["M9", 302.400, 243.700], ["M9", 302.400, 245.700], ["M9", 302.400, 247.700], ["M9", 302.400, 249.700], ["M9", 302.400, 251.700], ["M9", 302.400, 253.700], ["M9", 356.400, 75.700], ["M9", 356.400, 77.700], ["M9", 356.400, 79.700], ["M9", 356.400, 81.700], ["M9", 356.400, 83.700], ["M9", 356.400, 85.700], ["M9", 356.400, 87.700], ["M9", 356.400, 89.700], ["M9", 356.400, 91.700], ["M9", 356.400, 183.700], ["M9", 356.400, 185.700], ["M9", 356.400, 187.700], ["M9", 356.400, 189.700], ["M9", 356.400, 191.700], ["M9", 356.400, 193.700], ["M9", 356.400, 195.700], ["M9", 356.400, 197.700], ["M9", 356.400, 199.700], ["M9", 356.400, 291.700], ["M9", 356.400, 293.700], ["M9", 356.400, 295.700], ["M9", 356.400, 297.700], ["M9", 356.400, 299.700], ["M9", 356.400, 301.700], ["M9", 356.400, 303.700], ["M9", 356.400, 305.700], ["M9", 356.400, 307.700], ["M9", 410.400, 21.700], ["M9", 410.400, 23.700], ["M9", 410.400, 25.700], ["M9", 410.400, 27.700], ["M9", 410.400, 29.700], ["M9", 410.400, 31.700], ["M9", 410.400, 33.700], ["M9", 410.400, 35.700], ["M9", 410.400, 37.700], ["M9", 410.400, 129.700], ["M9", 410.400, 131.700], ["M9", 410.400, 133.700], ["M9", 410.400, 135.700], ["M9", 410.400, 137.700], ["M9", 410.400, 139.700], ["M9", 410.400, 141.700], ["M9", 410.400, 143.700], ["M9", 410.400, 145.700], ["M9", 410.400, 237.700], ["M9", 410.400, 239.700], ["M9", 410.400, 241.700], ["M9", 410.400, 243.700], ["M9", 410.400, 245.700], ["M9", 410.400, 247.700], ["M9", 410.400, 249.700], ["M9", 410.400, 251.700], ["M9", 410.400, 253.700], ["M9", 464.400, 75.700], ["M9", 464.400, 77.700], ["M9", 464.400, 79.700], ["M9", 464.400, 81.700], ["M9", 464.400, 83.700], ["M9", 464.400, 85.700], ["M9", 464.400, 87.700], ["M9", 464.400, 89.700], ["M9", 464.400, 91.700], ["M9", 464.400, 183.700], ["M9", 464.400, 185.700], ["M9", 464.400, 187.700], ["M9", 464.400, 189.700], ["M9", 464.400, 191.700], ["M9", 464.400, 193.700], ["M9", 464.400, 195.700], ["M9", 464.400, 197.700], ["M9", 464.400, 199.700], ["M9", 464.400, 291.700], ["M9", 464.400, 293.700], ["M9", 464.400, 295.700], ["M9", 464.400, 297.700], ["M9", 464.400, 299.700], ["M9", 464.400, 301.700], ["M9", 464.400, 303.700], ["M9", 464.400, 305.700], ["M9", 464.400, 307.700]]
+sources.VDD = [["M9", 37.800, 27.100], ["M9", 37.800, 29.100], ["M9", 37.800, 31.100], ["M9", 37.800, 33.100], ["M9", 37.800, 35.100], ["M9", 37.800, 37.100], ["M9", 37.800, 39.100], ["M9", 37.800, 41.100], ["M9", 37.800, 43.100], ["M9", 37.800, 135.100], ["M9", 37.800, 137.100], ["M9", 37.800, 139.100], ["M9", 37.800, 141.100], ["M9", 37.800, 143.100], ["M9", 37.800, 145.100], ["M9", 37.800, 147.100], ["M9", 37.800, 149.100], ["M9", 37.800, 151.100], ["M9", 37.800, 243.100], ["M9", 37.800, 245.100], ["M9", 37.800, 247.100], ["M9", 37.800, 249.100], ["M9", 37.800, 251.100], ["M9", 37.800, 253.100], ["M9", 37.800, 255.100], ["M9", 37.800, 257.100], ["M9", 37.800, 259.100], ["M9", 91.800, 81.100], ["M9", 91.800, 83.100], ["M9", 91.800, 85.100], ["M9", 91.800, 87.100], ["M9", 91.800, 89.100], ["M9", 91.800, 91.100], ["M9", 91.800, 93.100], ["M9", 91.800, 95.100], ["M9", 91.800, 97.100], ["M9", 91.800, 189.100], ["M9", 91.800, 191.100], ["M9", 91.800, 193.100], ["M9", 91.800, 195.100], ["M9", 91.800, 197.100], ["M9", 91.800, 199.100], ["M9", 91.800, 201.100], ["M9", 91.800, 203.100], ["M9", 91.800, 205.100], ["M9", 91.800, 297.100], ["M9", 91.800, 299.100], ["M9", 91.800, 301.100], ["M9", 91.800, 303.100], ["M9", 91.800, 305.100], ["M9", 91.800, 307.100], ["M9", 91.800, 309.100], ["M9", 91.800, 311.100], ["M9", 91.800, 313.100], ["M9", 145.800, 27.100], ["M9", 145.800, 29.100], ["M9", 145.800, 31.100], ["M9", 145.800, 33.100], ["M9", 145.800, 35.100], ["M9", 145.800, 37.100], ["M9", 145.800, 39.100], ["M9", 145.800, 41.100], ["M9", 145.800, 43.100], ["M9", 145.800, 135.100], ["M9", 145.800, 137.100], ["M9", 145.800, 139.100], ["M9", 145.800, 141.100], ["M9", 145.800, 143.100], ["M9", 145.800, 145.100], ["M9", 145.800, 147.100], ["M9", 145.800, 149.100], ["M9", 145.800, 151.100], ["M9", 145.800, 243.100], ["M9", 145.800, 245.100], ["M9", 145.800, 247.100], ["M9", 145.800, 249.100], ["M9", 145.800, 251.100], ["M9", 145.800, 253.100], ["M9", 145.800, 255.100], ["M9", 145.800, 257.100], ["M9", 145.800, 259.100], ["M9", 199.800, 81.100], ["M9", 199.800, 83.100], ["M9", 199.800, 85.100], ["M9", 199.800, 87.100], ["M9", 199.800, 89.100], ["M9", 199.800, 91.100], ["M9", 199.800, 93.100], ["M9", 199.800, 95.100], ["M9", 199.800, 97.100], ["M9", 199.800, 189.100], ["M9", 199.800, 191.100], ["M9", 199.800, 193.100], ["M9", 199.800, 195.100], ["M9", 199.800, 197.100], ["M9", 199.800, 199.100], ["M9", 199.800, 201.100], ["M9", 199.800, 203.100], ["M9", 199.800, 205.100], ["M9", 199.800, 297.100], ["M9", 199.800, 299.100], ["M9", 199.800, 301.100], ["M9", 199.800, 303.100], ["M9", 199.800, 305.100], ["M9", 199.800, 307.100], ["M9", 199.800, 309.100], ["M9", 199.800, 311.100], ["M9", 199.800, 313.100], ["M9", 253.800, 27.100], ["M9", 253.800, 29.100], ["M9", 253.800, 31.100], ["M9", 253.800, 33.100], ["M9", 253.800, 35.100], ["M9", 253.800, 37.100], ["M9", 253.800, 39.100], ["M9", 253.800, 41.100], ["M9", 253.800, 43.100], ["M9", 253.800, 135.100], ["M9", 253.800, 137.100], ["M9", 253.800, 139.100], ["M9", 253.800, 141.100], ["M9", 253.800, 143.100], ["M9", 253.800, 145.100], ["M9", 253.800, 147.100], ["M9", 253.800, 149.100], ["M9", 253.800, 151.100], ["M9", 253.800, 243.100], ["M9", 253.800, 245.100], ["M9", 253.800, 247.100], ["M9", 253.800, 249.100], ["M9", 253.800, 251.100], ["M9", 253.800, 253.100], ["M9", 253.800, 255.100], ["M9", 253.800, 257.100], ["M9", 253.800, 259.100], ["M9", 307.800, 81.100], ["M9", 307.800, 83.100], ["M9", 307.800, 85.100], ["M9", 307.800, 87.100], ["M9", 307.800, 89.100], ["M9", 307.800, 91.100], ["M9", 307.800, 93.100], ["M9", 307.800, 95.100], ["M9", 307.800, 97.100], ["M9", 307.800, 189.100], ["M9", 307.800, 191.100], ["M9", 307.800, 193.100], ["M9", 307.800, 195.100], ["M9", 307.800, 197.100], ["M9", 307.800, 199.100], ["M9", 307.800, 201.100], ["M9", 307.800, 203.100], ["M9", 307.800, 205.100], ["M9", 307.800, 297.100], ["M9", 307.800, 299.100], ["M9", 307.800, 301.100], ["M9", 307.800, 303.100], ["M9", 307.800, 305.100], ["M9", 307.800, 307.100], ["M9", 307.800, 309.100], ["M9", 307.800, 311.100], ["M9", 307.800, 313.100], ["M9", 361.800, 27.100], ["M9", 361.800, 29.100], ["M9", 361.800, 31.100], ["M9", 361.800, 33.100], ["M9", 361.800, 35.100], ["M9", 361.800, 37.100], ["M9", 361.800, 39.100], ["M9", 361.800, 41.100], ["M9", 361.800, 43.100], ["M9", 361.800, 135.100], ["M9", 361.800, 137.100], ["M9", 361.800, 139.100], ["M9", 361.800, 141.100], ["M9", 361.800, 143.100], ["M9", 361.800, 145.100], ["M9", 361.800, 147.100], ["M9", 361.800, 149.100], ["M9", 361.800, 151.100], ["M9", 361.800, 243.100], ["M9", 361.800, 245.100], ["M9", 361.800, 247.100], ["M9", 361.800, 249.100], ["M9", 361.800, 251.100], ["M9", 361.800, 253.100], ["M9", 361.800, 255.100], ["M9", 361.800, 257.100], ["M9", 361.800, 259.100], ["M9", 415.800, 81.100], ["M9", 415.800, 83.100], ["M9", 415.800, 85.100], ["M9", 415.800, 87.100], ["M9", 415.800, 89.100], ["M9", 415.800, 91.100], ["M9", 415.800, 93.100], ["M9", 415.800, 95.100], ["M9", 415.800, 97.100], ["M9", 415.800, 189.100], ["M9", 415.800, 191.100], ["M9", 415.800, 193.100], ["M9", 415.800, 195.100], ["M9", 415.800, 197.100], ["M9", 415.800, 199.100], ["M9", 415.800, 201.100], ["M9", 415.800, 203.100], ["M9", 415.800, 205.100], ["M9", 415.800, 297.100], ["M9", 415.800, 299.100], ["M9", 415.800, 301.100], ["M9", 415.800, 303.100], ["M9", 415.800, 305.100], ["M9", 415.800, 307.100], ["M9", 415.800, 309.100], ["M9", 415.800, 311.100], ["M9", 415.800, 313.100], ["M9", 469.800, 27.100], ["M9", 469.800, 29.100], ["M9", 469.800, 31.100], ["M9", 469.800, 33.100], ["M9", 469.800, 35.100], ["M9", 469.800, 37.100], ["M9", 469.800, 39.100], ["M9", 469.800, 41.100], ["M9", 469.800, 43.100], ["M9", 469.800, 135.100], ["M9", 469.800, 137.100], ["M9", 469.800, 139.100], ["M9", 469.800, 141.100], ["M9", 469.800, 143.100], ["M9", 469.800, 145.100], ["M9", 469.800, 147.100], ["M9", 469.800, 149.100], ["M9", 469.800, 151.100], ["M9", 469.800, 243.100], ["M9", 469.800, 245.100], ["M9", 469.800, 247.100], ["M9", 469.800, 249.100], ["M9", 469.800, 251.100], ["M9", 469.800, 253.100], ["M9", 469.800, 255.100], ["M9", 469.800, 257.100], ["M9", 469.800, 259.100]]
+sources.VSS = [["M9", 40.500, 81.100], ["M9", 40.500, 83.100], ["M9", 40.500, 85.100], ["M9", 40.500, 87.100], ["M9", 40.500, 89.100], ["M9", 40.500, 91.100], ["M9", 40.500, 93.100], ["M9", 40.500, 95.100], ["M9", 40.500, 97.100], ["M9", 40.500, 189.100], ["M9", 40.500, 191.100], ["M9", 40.500, 193.100], ["M9", 40.500, 195.100], ["M9", 40.500, 197.100], ["M9", 40.500, 199.100], ["M9", 40.500, 201.100], ["M9", 40.500, 203.100], ["M9", 40.500, 205.100], ["M9", 40.500, 297.100], ["M9", 40.500, 299.100], ["M9", 40.500, 301.100], ["M9", 40.500, 303.100], ["M9", 40.500, 305.100], ["M9", 40.500, 307.100], ["M9", 40.500, 309.100], ["M9", 40.500, 311.100], ["M9", 40.500, 313.100], ["M9", 94.500, 27.100], ["M9", 94.500, 29.100], ["M9", 94.500, 31.100], ["M9", 94.500, 33.100], ["M9", 94.500, 35.100], ["M9", 94.500, 37.100], ["M9", 94.500, 39.100], ["M9", 94.500, 41.100], ["M9", 94.500, 43.100], ["M9", 94.500, 135.100], ["M9", 94.500, 137.100], ["M9", 94.500, 139.100], ["M9", 94.500, 141.100], ["M9", 94.500, 143.100], ["M9", 94.500, 145.100], ["M9", 94.500, 147.100], ["M9", 94.500, 149.100], ["M9", 94.500, 151.100], ["M9", 94.500, 243.100], ["M9", 94.500, 245.100], ["M9", 94.500, 247.100], ["M9", 94.500, 249.100], ["M9", 94.500, 251.100], ["M9", 94.500, 253.100], ["M9", 94.500, 255.100], ["M9", 94.500, 257.100], ["M9", 94.500, 259.100], ["M9", 148.500, 81.100], ["M9", 148.500, 83.100], ["M9", 148.500, 85.100], ["M9", 148.500, 87.100], ["M9", 148.500, 89.100], ["M9", 148.500, 91.100], ["M9", 148.500, 93.100], ["M9", 148.500, 95.100], ["M9", 148.500, 97.100], ["M9", 148.500, 189.100], ["M9", 148.500, 191.100], ["M9", 148.500, 193.100], ["M9", 148.500, 195.100], ["M9", 148.500, 197.100], ["M9", 148.500, 199.100], ["M9", 148.500, 201.100], ["M9", 148.500, 203.100], ["M9", 148.500, 205.100], ["M9", 148.500, 297.100], ["M9", 148.500, 299.100], ["M9", 148.500, 301.100], ["M9", 148.500, 303.100], ["M9", 148.500, 305.100], ["M9", 148.500, 307.100], ["M9", 148.500, 309.100], ["M9", 148.500, 311.100], ["M9", 148.500, 313.100], ["M9", 202.500, 27.100], ["M9", 202.500, 29.100], ["M9", 202.500, 31.100], ["M9", 202.500, 33.100], ["M9", 202.500, 35.100], ["M9", 202.500, 37.100], ["M9", 202.500, 39.100], ["M9", 202.500, 41.100], ["M9", 202.500, 43.100], ["M9", 202.500, 135.100], ["M9", 202.500, 137.100], ["M9", 202.500, 139.100], ["M9", 202.500, 141.100], ["M9", 202.500, 143.100], ["M9", 202.500, 145.100], ["M9", 202.500, 147.100], ["M9", 202.500, 149.100], ["M9", 202.500, 151.100], ["M9", 202.500, 243.100], ["M9", 202.500, 245.100], ["M9", 202.500, 247.100], ["M9", 202.500, 249.100], ["M9", 202.500, 251.100], ["M9", 202.500, 253.100], ["M9", 202.500, 255.100], ["M9", 202.500, 257.100], ["M9", 202.500, 259.100], ["M9", 256.500, 81.100], ["M9", 256.500, 83.100], ["M9", 256.500, 85.100], ["M9", 256.500, 87.100], ["M9", 256.500, 89.100], ["M9", 256.500, 91.100], ["M9", 256.500, 93.100], ["M9", 256.500, 95.100], ["M9", 256.500, 97.100], ["M9", 256.500, 189.100], ["M9", 256.500, 191.100], ["M9", 256.500, 193.100], ["M9", 256.500, 195.100], ["M9", 256.500, 197.100], ["M9", 256.500, 199.100], ["M9", 256.500, 201.100], ["M9", 256.500, 203.100], ["M9", 256.500, 205.100], ["M9", 256.500, 297.100], ["M9", 256.500, 299.100], ["M9", 256.500, 301.100], ["M9", 256.500, 303.100], ["M9", 256.500, 305.100], ["M9", 256.500, 307.100], ["M9", 256.500, 309.100], ["M9", 256.500, 311.100], ["M9", 256.500, 313.100], ["M9", 310.500, 27.100], ["M9", 310.500, 29.100], ["M9", 310.500, 31.100], ["M9", 310.500, 33.100], ["M9", 310.500, 35.100], ["M9", 310.500, 37.100], ["M9", 310.500, 39.100], ["M9", 310.500, 41.100], ["M9", 310.500, 43.100], ["M9", 310.500, 135.100], ["M9", 310.500, 137.100], ["M9", 310.500, 139.100], ["M9", 310.500, 141.100], ["M9", 310.500, 143.100], ["M9", 310.500, 145.100], ["M9", 310.500, 147.100], ["M9", 310.500, 149.100], ["M9", 310.500, 151.100], ["M9", 310.500, 243.100], ["M9", 310.500, 245.100], ["M9", 310.500, 247.100], ["M9", 310.500, 249.100], ["M9", 310.500, 251.100], ["M9", 310.500, 253.100], ["M9", 310.500, 255.100], ["M9", 310.500, 257.100], ["M9", 310.500, 259.100], ["M9", 364.500, 81.100], ["M9", 364.500, 83.100], ["M9", 364.500, 85.100], ["M9", 364.500, 87.100], ["M9", 364.500, 89.100], ["M9", 364.500, 91.100], ["M9", 364.500, 93.100], ["M9", 364.500, 95.100], ["M9", 364.500, 97.100], ["M9", 364.500, 189.100], ["M9", 364.500, 191.100], ["M9", 364.500, 193.100], ["M9", 364.500, 195.100], ["M9", 364.500, 197.100], ["M9", 364.500, 199.100], ["M9", 364.500, 201.100], ["M9", 364.500, 203.100], ["M9", 364.500, 205.100], ["M9", 364.500, 297.100], ["M9", 364.500, 299.100], ["M9", 364.500, 301.100], ["M9", 364.500, 303.100], ["M9", 364.500, 305.100], ["M9", 364.500, 307.100], ["M9", 364.500, 309.100], ["M9", 364.500, 311.100], ["M9", 364.500, 313.100], ["M9", 418.500, 27.100], ["M9", 418.500, 29.100], ["M9", 418.500, 31.100], ["M9", 418.500, 33.100], ["M9", 418.500, 35.100], ["M9", 418.500, 37.100], ["M9", 418.500, 39.100], ["M9", 418.500, 41.100], ["M9", 418.500, 43.100], ["M9", 418.500, 135.100], ["M9", 418.500, 137.100], ["M9", 418.500, 139.100], ["M9", 418.500, 141.100], ["M9", 418.500, 143.100], ["M9", 418.500, 145.100], ["M9", 418.500, 147.100], ["M9", 418.500, 149.100], ["M9", 418.500, 151.100], ["M9", 418.500, 243.100], ["M9", 418.500, 245.100], ["M9", 418.500, 247.100], ["M9", 418.500, 249.100], ["M9", 418.500, 251.100], ["M9", 418.500, 253.100], ["M9", 418.500, 255.100], ["M9", 418.500, 257.100], ["M9", 418.500, 259.100], ["M9", 472.500, 81.100], ["M9", 472.500, 83.100], ["M9", 472.500, 85.100], ["M9", 472.500, 87.100], ["M9", 472.500, 89.100], ["M9", 472.500, 91.100], ["M9", 472.500, 93.100], ["M9", 472.500, 95.100], ["M9", 472.500, 97.100], ["M9", 472.500, 189.100], ["M9", 472.500, 191.100], ["M9", 472.500, 193.100], ["M9", 472.500, 195.100], ["M9", 472.500, 197.100], ["M9", 472.500, 199.100], ["M9", 472.500, 201.100], ["M9", 472.500, 203.100], ["M9", 472.500, 205.100], ["M9", 472.500, 297.100], ["M9", 472.500, 299.100], ["M9", 472.500, 301.100], ["M9", 472.500, 303.100], ["M9", 472.500, 305.100], ["M9", 472.500, 307.100], ["M9", 472.500, 309.100], ["M9", 472.500, 311.100], ["M9", 472.500, 313.100]]
 
 [[mode]]
 name = "func"
