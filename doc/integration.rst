@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-``lfs_top`` is one hard block of the encoder core, 494.1 x 329.4 um, with
-six lane partitions inside it. Its ports, stream formats and registers are in
+``lfs_top`` is one hard block of the encoder core, 510.3 x 340.2 um, with
+six lane partitions of 160.596 x 147.960 um inside it. Its ports, stream formats and registers are in
 the interface document, and its size, floorplan and timing plan in the
 specification. These notes cover what the core's integration needs beyond
 them.
@@ -14,9 +14,11 @@ The reconstruction stage drives the 320-bit stream from its last adder
 without a flop, so ``lfs_top`` should stand with its west edge facing that
 stage. The stream's ``rs_tag`` must carry the same superblock tag as the
 mode-info header, because the block pairs the two streams by it. The stream pins, ``clk`` and ``rst_n`` all lie on the west edge within
-the spine band (y = 144.7 to 184.7 um). The mode-info pins come down the two
+the spine band (y = 150.1 to 190.1 um). The mode-info pins come down the two
 north channels, the result pins leave the east edge within the spine band,
-and the APB and test pins lie on the south edge in the channels.
+and the APB and test pins lie on the south edge in the channels. The west
+channel runs from x = 162.90 to 174.86 um and the east one from x = 335.46 to
+347.42 um, on both the north and the south edge.
 
 Routing over the block is blocked on M1 to M7. M8 and M9 carry the block's
 own power mesh and may not be used for signals.
@@ -64,14 +66,16 @@ The sites are computed by the top's power-grid script from the die size, and
 =====  ========  ========
 net    x (um)    y (um)
 =====  ========  ========
-VDD    29.70     29.70
-VSS    32.40     83.70
-VDD    29.70     137.70
-VSS    32.40     191.70
-VDD    29.70     245.70
+VDD    37.80     35.10
+VSS    40.50     89.10
+VDD    37.80     143.10
+VSS    40.50     197.10
+VDD    37.80     251.10
+VSS    40.50     305.10
 =====  ========  ========
 
-The columns repeat every 54 um in x up to x = 461 um. The M8 and M9 straps
+The nine columns repeat every 54 um in x up to x = 472.5 um, and the next
+column starts with VSS at y = 35.10 um (VSS at x = 94.50, VDD at 91.80). The M8 and M9 straps
 repeat every 5.4 um, so a 16 um bump pad spans straps of both nets. The
 pad lies above M9 and must connect only to its own net's strap under its
 centre, over the pad's length, which is how the block's drop was computed. The block's static drop
@@ -95,3 +99,111 @@ sharpness and the candidates' deltas travel with each superblock's mode
 info, so the search runs without any register write. HOLD stops the unit
 between superblocks, for example to drain it before a change of stream, and
 STATUS.HELD shows when it has stopped.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views of both levels, as frozen and after the
+kit-update ECO, into ``build/handoff/LEVEL/VARIANT/``, where the level is
+``lfs_lane`` or ``lfs_top`` and the variant ``frozen`` or ``eco``. It builds
+whatever the flow has not built yet, and makes a view again only when the
+content of what it is made from changes: the database, the constraints, the
+scripts, the kit files or the tool versions. ``build/handoff/manifest.csv``
+lists every file with its level, variant, view, corner or mode, the stage
+that wrote it and its SHA-256. The target fails if a level folder holds a
+file that the manifest would not list, such as a view left from an older
+version of the target.
+
+================  ========================  ==============  ===================  ============================
+view              file                      corner or mode  stage                rests on the SRAMs' views
+================  ========================  ==============  ===================  ============================
+routed database   ``LEVEL.odb``             none            routing, copied      no
+DEF               ``LEVEL.def``             none            routing, copied      no
+GDS               ``LEVEL.gds``             none            streaming, copied    no
+LEF, lane         ``lfs_lane.lef``          none            top's lane abstract  no
+LEF, top          ``lfs_top.lef``           none            hand-off abstract    no
+Liberty, lane     ``lfs_lane_CORNER.lib``   SS, TT, FF      lane views, copied   no port path reaches an SRAM
+Liberty, top      ``lfs_top_CORNER.lib``    SS, TT, FF      hand-off views       no port path reaches an SRAM
+netlist           ``LEVEL.v``               none            hand-off netlist     any timing through an SRAM
+SPEF              ``LEVEL_CORNER.spef``     SS, TT, FF      hand-off views       any timing through an SRAM
+SDC               ``LEVEL_MODE.sdc``        func, shift     hand-off modes       derates name the SRAM cells
+================  ========================  ==============  ===================  ============================
+
+The manifest names each stage by its script, as below. Every file is also a
+make target of its own, so ``make build/handoff/lfs_top/eco/lfs_top_FF.lib``
+makes that view and what it rests on, and ``make handoff-lfs_top-eco`` (or
+another level and variant) makes one folder without the manifest.
+
+=========================  =================================================  =======================
+stage in the manifest      script                                             flow target
+=========================  =================================================  =======================
+``lane/route``             ``flow/lane/route.tcl``                            ``make lane-route``
+``lane/stream``            ``flow/lane/stream.py``                            ``make lane-gds``
+``lane/abstract``          ``flow/lane/abstract.tcl``                         ``make lane-abstract``
+``top/lane_abstract``      ``flow/top/lane_abstract.tcl``, ``pin_shapes.py``  ``make top-floorplan``
+``top/route``              ``flow/top/route.tcl``                             ``make top-route``
+``top/stream``             ``flow/top/stream.py``                             ``make top-gds``
+``eco/lane``               ``eco/lane.tcl``                                   ``make eco-lane``
+``eco/lane_stream``        ``flow/lane/stream.py``, patched technology LEF    ``make eco-lane``
+``eco/lane_views``         ``eco/lane_views.tcl``                             ``make eco-lane-views``
+``eco/top_lane_abstract``  ``flow/top/lane_abstract.tcl`` on the ECO lane     ``make eco-top``
+``eco/top``                ``eco/top.tcl``                                    ``make eco-top``
+``eco/top_stream``         ``flow/top/stream.py``, patched technology LEF     ``make eco-top``
+``handoff/views``          ``flow/handoff/views.tcl``                         ``make handoff``
+``handoff/modes``          ``flow/handoff/modes.tcl``                         ``make handoff``
+``handoff/abstract``       ``flow/handoff/abstract.tcl``, ``pin_shapes.py``   ``make handoff``
+``handoff/netlist``        ``flow/common/netlist.tcl``                        ``make handoff``
+=========================  =================================================  =======================
+
+The lane's LEF is the abstract that the top routes against, with the shapes
+near its edges as drawn and its pins open. The top's LEF is made the same
+way from the routed top, so the core sees every layer closed over the block
+but for a 2 um band along its edges, where the pins lie. Its VDD and VSS
+pins are the M9 straps.
+
+Each Liberty view is written in a session of its own with only its corner
+loaded, because with several corners loaded every view would get the slow
+corner's clock to output. The constraints are read without their
+``set_driving_cell`` lines, since a driving cell on the clock port would be
+counted into every arc of the view, and the core's own drivers take that
+place anyway. The lane's views are the ones that the top was built and
+signed off with. The top's are written here, in the function mode with
+``scan_en`` left free, as the lane's are, so the scan paths stay in. Note
+that this puts a setup from ``scan_en`` to ``clk`` of more than one core
+period into the top's views (1,078 and 1,114 ps at SS in the first two
+hand-off builds of the frozen top), which only the 10 ns shift clock meets. The core must hold
+``scan_en`` at 0 by case analysis when it times the function mode, as the
+top does for its lanes. The views leave out the bounds on the crossings
+between ``clk`` and ``apb_pclk``, so a port path that crosses is timed in
+them by the plain relation of the two clocks.
+
+The SPEF files are extracted from the routed database with the kit's
+extraction rules, and for the ECO with the patched rules that raise M2 to M5
+by 10%. ASAP7 has one set of rules, so the three corners of a level hold the
+same extraction. They still differ in the last digit of some values (73 to
+266 lines of about two million at the frozen top in the first two builds),
+because the extraction is not repeatable to the last digit. The ECO changed
+no cell at either level, so its DEF is the frozen DEF, and its SPEF shows
+the raised capacitance. In the first full hand-off build the nets' total at
+SS rose from 50.48 to 54.63 pF in the lane and from 87.58 to 93.52 pF at the
+top.
+
+The SDC of a mode is written by the router's timer after it has read the
+level's constraints with that mode set and ``scan_en`` held, as sign-off
+reads them, with the wires extracted and clocks propagated. We write it out
+rather than copy the committed file, because the committed file picks its
+mode from a variable and counts its port budgets through a helper of the
+sign-off tool, so it does not stand alone. The written file has the mode's
+clocks, case analysis and derates, and each port delay names as its
+reference the register clock pin nearest the mean clock arrival on this
+layout, found as sign-off finds it.
+
+The SRAM macros (``fakeram_256x128`` and ``fakeram7_256x32`` in each lane,
+``fakeram7_128x64`` at the top) have typical Liberty views only, which every
+corner reads with twice the cells' derate. Every timing figure through an
+SRAM is therefore an estimate. No port path of either frozen level starts or
+ends at an SRAM pin without a register in between (a one-off search in the
+timer on the frozen layouts, without parasitics, which is not a committed
+check), so the Liberty views hold no arc through one. Timing that the
+core runs on the netlist and SPEF reads the SRAMs' own views and is an
+estimate wherever a path passes an SRAM.

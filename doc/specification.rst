@@ -317,6 +317,15 @@ eight-block windows (2,560 flip-flops) and the filter pipes' line registers
 are kept flat for timing. The RTL works at 8 lanes as well (the top's own
 simulation ran at both counts), but the floorplan below is for six.
 
+The project's targets script holds the requirements' total of about 172,000
+cells: it passes when the lane count built is nearer that total than the
+other accepted count. The synthesis of the frozen RTL gives 29,176 cells a
+lane and 16,713 at the top, 191,769 cells with six lanes against 250,121 with
+eight. The ``cells`` figure in each level's limits is a different bar: a
+ceiling on that level's synthesis at twice its estimate (52,000 for the lane
+and 32,000 for the top), because synthesis settings alone move the count by
+half.
+
 Clocks, resets and modes
 ------------------------
 
@@ -396,23 +405,52 @@ accumulator.
 Floorplan
 ---------
 
-The top is a 3:2 rectangle of 494.1 x 329.4 um, the smallest that holds six
-lanes of 150.0 x 142.6 um in three columns and two rows with 12 um channels
-between the columns and a 40 um spine between the rows. The north row is
-mirrored, so every lane's pin edge faces the spine. Standard cells of the top
-stand only in the spine.
+The lane's outline comes from the routed lane's own area. Its cells after
+scan, the clock tree and repair cover 5,442 um2, and its macros and taps
+7,120 um2, 12,562 um2 in all (lane sign-off of the first outline). At the
+plan's 53% utilization that needs 23,702 um2. The top must come out exactly
+3:2 around three columns and two rows of lanes with 12 um channels, the 40 um
+spine and 2 um at the die edges, so 3 W + 28 = 1.5 (2 H + 44), which gives
+W = H + 12.67 um. With that area this is 160.4 x 147.7 um. Rounded up to
+whole sites and an even number of rows, the lane is 160.596 x 147.960 um
+(23,762 um2), and the routed lane's cells, taps and macros fill 52.9% of it.
+
+The top is the smallest 3:2 rectangle on the site grid that holds the lane
+array, 510.3 x 340.2 um. The lanes stand in three columns and two rows with
+11.96 um channels (the column pitch is rounded down to the M5 track) and a
+40 um spine between the rows. The north row is mirrored, so every lane's pin
+edge faces the spine. Lane i stands in column i / 2, beside the receiver's
+column register that feeds it. Standard cells of the top stand only in the
+spine.
+
+=========  ======================  ===========  ==========================================
+level      outline (um)            area (um2)   utilization
+=========  ======================  ===========  ==========================================
+lane       160.596 x 147.960       23,762       52.9% (cells, taps and macros, routed)
+top        510.3 x 340.2 (3:2)     173,604      lanes, 11.96 um channels and the 40 um spine
+=========  ======================  ===========  ==========================================
+
+These are the goals on ``die_area_um2`` in the limits (23,250 to 24,200 um2
+for the lane, at most 186,000 um2 for the top).
 
 ==========================  ========================================================
 item                        place
 ==========================  ========================================================
-lanes, south row            ``u_lane0``, ``u_lane2``, ``u_lane4`` at x = 10.1, 172.1, 334.1 um, y = 2.1 um
-lanes, north row (MX)       ``u_lane1``, ``u_lane3``, ``u_lane5`` at the same x, y = 184.7 um
-spine                       y = 144.7 to 184.7 um
+lanes, south row            ``u_lane0``, ``u_lane2``, ``u_lane4`` at x = 2.304, 174.864, 347.424 um, y = 2.14 um
+lanes, north row (MX)       ``u_lane1``, ``u_lane3``, ``u_lane5`` at the same x, y = 190.1 um
+spine                       y = 150.1 to 190.1 um
 mode-info macros            back to back at the die's centre, pins facing outward
-receiver                    spine's west end, behind the stream pins and ``clk``
-winner selection            spine's east end, behind the result pins
+receiver capture register   a 12 um band at the spine's west end, behind the stream pins
+winner selection            spine's east half, toward the result pins
 APB registers               where the APB pins come up the west channel
 ==========================  ========================================================
+
+The stream's capture register is held to the spine's west end by a fence.
+Left free, the placer drew it 100 to 300 um east toward the lanes and the
+sequencer, and the stream's input paths missed setup by 37 ps after the clock
+tree (runs record 09). The skid FIFO behind it is left free, because the
+spine's west end also carries the load broadcast into the first lane column,
+and fences that held the FIFO too overflowed global routing there.
 
 ============  ============================================================
 edge          pins
@@ -423,48 +461,14 @@ north         ``mi_*``, down the two channels
 south         ``apb_*`` and the APB chain in the west channel, the other test pins in the east channel
 ============  ============================================================
 
-A lane is 150.0 x 142.6 um. Its first placement gave 58% utilization counting
-the macros, near the plan's 53%. The eight macros stand in a row along the
-lane's south edge, away from the spine: the working banks LW and CW in the
-middle, nearest the filter pipes, and the source banks LS and CS toward the
-sides, nearest the error unit. The 256x32 macros stand beside their 256x128
-partners, and every macro's pin edge faces a channel. The pipes, windows and
-error unit fill the band along the north edge, where all signal pins lie.
-
-RTL freeze and outlines
------------------------
-
-The RTL was first frozen at commit 20ccc45 (the sequencer's empty step
-between the passes and its stream restart at every superblock). The second
-review (design review R13 to R17) then gave cases that the bench showed
-failing, and the RTL changed once more, in the top and its reset synchronizer
-alone: ``rs_tag`` and the pairing of the streams by tag, header bit 38 with
-the levels of the last result, the next load waiting for the result, and the
-reset synchronized in both directions by three flops. The sign-off crossings
-check then asked for the select of the synchronizer's test bypass to be kept
-as gates of its own. The lane's RTL and netlist are unchanged since the first
-freeze, so its routed database and views stand. That change is the freeze
-point now, and a later RTL change needs a reason from a report, a review or
-a failing test.
-
-The outlines are derived from the routed lane's sign-off figures. The lane's
-cells, taps and macros cover 12,562 um2 (5,442 um2 of cells, 7,022 um2 of
-macros and the taps), which at the plan's 53% utilization would need
-23,700 um2, for example 158.4 x 149.6 um. The lane was closed on the smaller
-outline of its first placement instead, 150.012 x 142.560 um (21,386 um2),
-at 58.7% utilization. It met setup, hold, routing and IR drop there with
-margin, so we keep it, and the difference from 53% stays listed as a miss.
-The top's outline follows from the lanes, the channels and the spine:
-
-=========  ======================  ===========  =============
-level      outline (um)            area (um2)   utilization
-=========  ======================  ===========  =============
-lane       150.012 x 142.560       21,386       58.7%
-top        494.1 x 329.4 (3:2)     162,757      lanes, channels and spine
-=========  ======================  ===========  =============
-
-These die areas can join the limits as goals (``die_area_um2`` at most
-21,400 for the lane and 162,800 for the top).
+In a lane the eight macros stand in a row along the south edge, away from
+the spine: the working banks LW and CW in the middle, nearest the filter
+pipes, and the source banks LS and CS toward the sides, nearest the error
+unit. The 256x32 macros stand beside their 256x128 partners, and every
+macro's pin edge faces a channel of 14.26 um that holds its bank's
+registers. The pipes, windows and error unit fill the 64 um band along the
+north edge, where all signal pins lie. The first outline (150.0 x 142.6 um,
+58.7%) had 11.6 um bank channels and a 58.6 um band.
 
 Power grid
 ----------
@@ -542,10 +546,14 @@ with a three-input stage has no allowed twin, so it would be split into AND
 or OR gates and a NOR or NAND, and an SLVT cell would take the next drive or
 the LVT flavour.
 
-On this design the ECO had nothing to change. Synthesis never offered the xp
-cells or SLVT, so neither level holds a banned instance, and with M2 to M5
-raised by 10% (the lane's wire capacitance went from 47.0 to 50.9 pF) the
-lane keeps +37.1 ps of setup and +8.6 ps of hold at FF, and the top +10.1 ps
-and +13.0 ps. The top had not kept the plan's 5% setup margin for this (50 ps),
-only +11.3 ps, and lost 1.2 ps of it. The ECO's layouts are those of the frozen design, and each level has its own
-sign-off configuration on the raised extraction.
+On this design the ECO had nothing to change. Synthesis never offered SLVT
+or the fractional drives, and every banned AOI or OAI cell is a fractional
+drive, so neither level holds a banned instance. With M2 to M5 raised by 10%
+(the lane's wire capacitance in sign-off went from 47.0 to 50.8 pF) the lane
+keeps +35.6 ps of setup and +9.3 ps of hold at FF, and the top +18.3 ps and
++13.0 ps.
+The plan's 5% setup margin for the kit update (50 ps) is not kept at the
+top, whose worst paths are the stream inputs with their short wires; they
+lost 2.6 ps on the raised capacitance. The ECO's layouts are those of the
+frozen design, and each level has its own sign-off configuration on the
+raised extraction.

@@ -26,9 +26,21 @@ run   what                                 stage reached   WNS (ps)   TNS      h
 07    top, second review, final            sign-off        +11.3      0        +13.1 FF   0         0      PASS, 29 checks
 08    lane, kit-update ECO                 sign-off        +37.1      0        +8.6 FF    0         0      0 cells changed
 08    top, kit-update ECO                  sign-off        +10.1      0        +13.0 FF   0         0      0 cells changed
+09    lane, 53% outline (flow)             route           +30.8      0        +9.4 FF    0         0      12,562 (52.9%)
+09    lane, 53% outline, sign-off          sign-off        +41.3      0        +8.8 FF    0         0      PASS, 28 checks
+09    top a, lanes by name, no fence       route           +3.6       0        +13.8 FF   0         0      stream inputs
+09    top b, 40 um fence with the FIFO     global route    +0.5 tree  n/a      n/a        2%        n/a    409% peak
+09    top c, 64 um fence with broadcast    global route    -0.0 tree  n/a      n/a        5%        n/a    669% peak
+09    top d, 12 um capture fence (flow)    route           +19.9      0        +11.4 FF   0         0      173,604 die
+09    top d, sign-off                      sign-off        +20.9      0        +12.9 FF   0         0      PASS, 29 checks
+10    lane, kit-update ECO                 sign-off        +35.6      0        +9.3 FF    0         0      PASS, 0 changed
+10    top, kit-update ECO, first run       sign-off        +18.3      0        +13.0 FF   0         0      FAIL on ir sites
+10    lane --release, lane ECO --release   sign-off        +41.3      0        +8.8 FF    0         0      PASS, PASS
 ====  ===================================  ==============  =========  =======  =========  ========  =====  ===============
 
 Records: `first synthesis <01-first-synthesis.rst>`_, `first bench runs
 <02-first-bench-on-rtl.rst>`_, `first placement <03-first-placement.rst>`_, `lane sign-off <04-lane-signoff.rst>`_,
 `top back end <05-top-backend.rst>`_, `final sign-off and own checks <06-final-signoff.rst>`_,
-`second review, top mesh and sign-off <07-second-review-and-mesh.rst>`_, `kit-update ECO <08-kit-update-eco.rst>`_.
+`second review, top mesh and sign-off <07-second-review-and-mesh.rst>`_, `kit-update ECO <08-kit-update-eco.rst>`_,
+`closure at the specified outlines <09-closure-at-53.rst>`_, `kit-update ECO on the re-closed design and
+hand-off <10-kit-update-eco-and-hand-off.rst>`_.
