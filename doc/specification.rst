@@ -470,6 +470,24 @@ registers. The pipes, windows and error unit fill the 64 um band along the
 north edge, where all signal pins lie. The first outline (150.0 x 142.6 um,
 58.7%) had 11.6 um bank channels and a 58.6 um band.
 
+RTL freeze
+----------
+
+The RTL was first frozen at commit 20ccc45 (the sequencer's empty step
+between the passes and its stream restart at every superblock). The second
+review (design review R13 to R17) then gave cases that the bench showed
+failing, and the RTL changed in the top and its reset synchronizer alone:
+``rs_tag`` and the pairing of the streams by tag, header bit 38 with the
+levels of the last result, the next load waiting for the result, and the
+reset synchronized in both directions by three flops (commit 5b9a90f). The
+sign-off crossings check then asked for the select of the synchronizer's
+test bypass to be kept as gates of its own. One more change followed a
+failing bench run (design review R18, commit be80ad0): winner selection is
+held in reset until the lanes are, so a one-edge core reset in test mode
+lets no result of a killed superblock out. The lane's RTL is unchanged since
+the first freeze. Commit be80ad0 is the freeze point now, and a later RTL
+change needs a reason from a report, a review or a failing test.
+
 Power grid
 ----------
 
