@@ -66,10 +66,19 @@ alone:
 
 The ECO configuration keeps its own copy of the bump sites, and it still
 named the old die's. With the new die's sites (commit dc5fcfd) the run was
-started again (``--record``, -j 6). It passed ``ir`` (2 of 2), ``frozen``,
-``slack``, ``gatesim``, ``mutants`` and every other check it had reached;
-its DRC was still running when this record was written, on the same GDS
-whose DRC passed in the first run.
+started again (``--record``, -j 6, 95 minutes): **SIGNOFF PASS**, 30
+checks, with the same slack (+18.3 ps at SS, +13.0 ps hold at FF) and a
+static drop of 1.57% on VDD and 1.62% on VSS.
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 172 s
+   PASS  slack        36 of 36 items passed, 893 s
+   PASS  ir           2 of 2 items passed, 2142 s
+   PASS  mutants      2 of 2 items passed, 3993 s
+   PASS  drc          3 of 3 items passed, 5498 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS lfs_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 Had a banned cell been there, the ECO would have split each banned AOI or
 OAI cell into allowed AND or OR gates and a NOR or NAND (``eco/swap_test.tcl``

@@ -35,6 +35,7 @@ run   what                                 stage reached   WNS (ps)   TNS      h
 09    top d, sign-off                      sign-off        +20.9      0        +12.9 FF   0         0      PASS, 29 checks
 10    lane, kit-update ECO                 sign-off        +35.6      0        +9.3 FF    0         0      PASS, 0 changed
 10    top, kit-update ECO, first run       sign-off        +18.3      0        +13.0 FF   0         0      FAIL on ir sites
+10    top, kit-update ECO, new sites       sign-off        +18.3      0        +13.0 FF   0         0      PASS, 0 changed
 10    lane --release, lane ECO --release   sign-off        +41.3      0        +8.8 FF    0         0      PASS, PASS
 ====  ===================================  ==============  =========  =======  =========  ========  =====  ===============
 
