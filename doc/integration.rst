@@ -109,28 +109,28 @@ kit-update ECO, into ``build/handoff/LEVEL/VARIANT/``, where the level is
 whatever the flow has not built yet, and makes a view again only when the
 content of what it is made from changes: the database, the constraints, the
 scripts, the kit files or the tool versions. ``build/handoff/manifest.csv``
-lists every file with its level, variant, view, corner or mode, the stage
-that wrote it and its SHA-256. The target fails if a level folder holds a
+lists every file with its level, variant, view, corner or mode (both, as
+``func_SS``, for a Liberty view), the stage that wrote it and its SHA-256. The target fails if a level folder holds a
 file that the manifest would not list, such as a view left from an older
 version of the target.
 
-================  ========================  ==============  ===================  ============================
-view              file                      corner or mode  stage                rests on the SRAMs' views
-================  ========================  ==============  ===================  ============================
-routed database   ``LEVEL.odb``             none            routing, copied      no
-DEF               ``LEVEL.def``             none            routing, copied      no
-GDS               ``LEVEL.gds``             none            streaming, copied    no
-LEF, lane         ``lfs_lane.lef``          none            top's lane abstract  no
-LEF, top          ``lfs_top.lef``           none            hand-off abstract    no
-Liberty, lane     ``lfs_lane_CORNER.lib``   SS, TT, FF      lane views, copied   no port path reaches an SRAM
-Liberty, top      ``lfs_top_CORNER.lib``    SS, TT, FF      hand-off views       no port path reaches an SRAM
-netlist           ``LEVEL.v``               none            hand-off netlist     any timing through an SRAM
-SPEF              ``LEVEL_CORNER.spef``     SS, TT, FF      hand-off views       any timing through an SRAM
-SDC               ``LEVEL_MODE.sdc``        func, shift     hand-off modes       derates name the SRAM cells
-================  ========================  ==============  ===================  ============================
+================  =========================  ==============  ===================  ============================
+view              file                       corner or mode  stage                rests on the SRAMs' views
+================  =========================  ==============  ===================  ============================
+routed database   ``LEVEL.odb``              none            routing, copied      no
+DEF               ``LEVEL.def``              none            routing, copied      no
+GDS               ``LEVEL.gds``              none            streaming, copied    no
+LEF, lane         ``lfs_lane.lef``           none            top's lane abstract  no
+LEF, top          ``lfs_top.lef``            none            hand-off abstract    no
+Liberty           ``LEVEL_MODE_CORNER.lib``  func and shift  hand-off views       no port path reaches an SRAM
+                                             at SS, TT, FF
+netlist           ``LEVEL.v``                none            hand-off netlist     any timing through an SRAM
+SPEF              ``LEVEL_CORNER.spef``      SS, TT, FF      hand-off views       any timing through an SRAM
+SDC               ``LEVEL_MODE.sdc``         func, shift     hand-off modes       derates name the SRAM cells
+================  =========================  ==============  ===================  ============================
 
 The manifest names each stage by its script, as below. Every file is also a
-make target of its own, so ``make build/handoff/lfs_top/eco/lfs_top_FF.lib``
+make target of its own, so ``make build/handoff/lfs_top/eco/lfs_top_func_FF.lib``
 makes that view and what it rests on, and ``make handoff-lfs_top-eco`` (or
 another level and variant) makes one folder without the manifest.
 
@@ -139,13 +139,11 @@ stage in the manifest      script                                             fl
 =========================  =================================================  =======================
 ``lane/route``             ``flow/lane/route.tcl``                            ``make lane-route``
 ``lane/stream``            ``flow/lane/stream.py``                            ``make lane-gds``
-``lane/abstract``          ``flow/lane/abstract.tcl``                         ``make lane-abstract``
 ``top/lane_abstract``      ``flow/top/lane_abstract.tcl``, ``pin_shapes.py``  ``make top-floorplan``
 ``top/route``              ``flow/top/route.tcl``                             ``make top-route``
 ``top/stream``             ``flow/top/stream.py``                             ``make top-gds``
 ``eco/lane``               ``eco/lane.tcl``                                   ``make eco-lane``
 ``eco/lane_stream``        ``flow/lane/stream.py``, patched technology LEF    ``make eco-lane``
-``eco/lane_views``         ``eco/lane_views.tcl``                             ``make eco-lane-views``
 ``eco/top_lane_abstract``  ``flow/top/lane_abstract.tcl`` on the ECO lane     ``make eco-top``
 ``eco/top``                ``eco/top.tcl``                                    ``make eco-top``
 ``eco/top_stream``         ``flow/top/stream.py``, patched technology LEF     ``make eco-top``
@@ -166,14 +164,24 @@ loaded, because with several corners loaded every view would get the slow
 corner's clock to output. The constraints are read without their
 ``set_driving_cell`` lines, since a driving cell on the clock port would be
 counted into every arc of the view, and the core's own drivers take that
-place anyway. The lane's views are the ones that the top was built and
-signed off with. The top's are written here, in the function mode with
-``scan_en`` left free, as the lane's are, so the scan paths stay in. Note
-that this puts a setup from ``scan_en`` to ``clk`` of more than one core
-period into the top's views (1,078 and 1,114 ps at SS in the first two
-hand-off builds of the frozen top), which only the 10 ns shift clock meets. The core must hold
-``scan_en`` at 0 by case analysis when it times the function mode, as the
-top does for its lanes. The views leave out the bounds on the crossings
+place anyway. Each level has views of two modes, with ``scan_en`` (and
+``test_mode`` where it has loads) held as sign-off holds them in that mode:
+
+* ``LEVEL_func_CORNER.lib``, the function mode at the 1.0 GHz core clock,
+  with ``scan_en`` and ``test_mode`` at 0. ``scan_en`` and ``test_mode``
+  have no arcs in these views, so the core times the function mode without
+  case analysis on a block pin.
+* ``LEVEL_shift_CORNER.lib``, the shift mode at the 100 MHz shift clock,
+  with ``scan_en`` and ``test_mode`` at 1.
+
+The scan inputs and outputs keep their arcs in both modes, since the scan
+flops' own checks on their scan data pins do not depend on ``scan_en``. The
+top's views are made on the lane's hand-off views of the same mode and
+corner. The views that the layout flow builds the top with, and that its
+sign-off reads, leave ``scan_en`` free, so that shift paths get hold repair
+beside the functional ones; they stay in the flow's folders and are not
+handed off, because they hold a setup from ``scan_en`` to ``clk`` that only
+the shift clock meets. The views leave out the bounds on the crossings
 between ``clk`` and ``apb_pclk``, so a port path that crosses is timed in
 them by the plain relation of the two clocks.
 

@@ -18,15 +18,13 @@ handoff_lfs_lane_frozen_db := $(HANDOFF_LANE_DIR)/5_route.odb
 handoff_lfs_lane_frozen_def := $(HANDOFF_LANE_DIR)/5_route.def
 handoff_lfs_lane_frozen_gds := $(HANDOFF_LANE_DIR)/lfs_lane.gds
 handoff_lfs_lane_frozen_lef := $(HANDOFF_TOP_DIR)/lfs_lane.lef
-handoff_lfs_lane_frozen_libs := $(HANDOFF_LANE_DIR)/lfs_lane
-handoff_lfs_lane_frozen_stages := lane/route lane/route lane/stream top/lane_abstract lane/abstract
+handoff_lfs_lane_frozen_stages := lane/route lane/route lane/stream top/lane_abstract
 
 handoff_lfs_lane_eco_db := $(HANDOFF_ECO_DIR)/lane/5_route.odb
 handoff_lfs_lane_eco_def := $(HANDOFF_ECO_DIR)/lane/lfs_lane.def
 handoff_lfs_lane_eco_gds := $(HANDOFF_ECO_DIR)/lane/lfs_lane.gds
 handoff_lfs_lane_eco_lef := $(HANDOFF_ECO_DIR)/top/lfs_lane.lef
-handoff_lfs_lane_eco_libs := $(HANDOFF_ECO_DIR)/lane/lfs_lane
-handoff_lfs_lane_eco_stages := eco/lane eco/lane eco/lane_stream eco/top_lane_abstract eco/lane_views
+handoff_lfs_lane_eco_stages := eco/lane eco/lane eco/lane_stream eco/top_lane_abstract
 
 handoff_lfs_top_frozen_db := $(HANDOFF_TOP_DIR)/route.odb
 handoff_lfs_top_frozen_def := $(HANDOFF_TOP_DIR)/route.def
@@ -96,7 +94,7 @@ $(HANDOFF_DIR)/$(1)/$(2)/$(1).v: $(HANDOFF_WORK)/$(1)/$(2)/netlist.sha256
 	@grep -q '^module $(1)\b' $$@
 $$(call handoff_record,$(HANDOFF_DIR)/$(1)/$(2)/$(1).v,$(1),$(2),netlist,none,handoff/netlist)
 
-# Parasitics at each corner, and the top's timing views
+# Parasitics and timing views at each corner
 $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner,$(1),$(2),$(corner)))
 
 # Constraints of each mode
@@ -105,38 +103,43 @@ $(foreach mode,$(HANDOFF_MODES),$(call handoff_mode,$(1),$(2),$(mode)))
 handoff-$(1)-$(2): $$(filter $(HANDOFF_DIR)/$(1)/$(2)/%,$$(subst |, ,$$(HANDOFF_RECORDS)))
 endef
 
+# The function-mode session of a corner extracts the SPEF file, and the
+# shift-mode session reads it. The top's views read the lane's hand-off view
+# of the same variant, corner and mode.
+handoff_block_lib = $(if $(filter lfs_top,$(1)),$(HANDOFF_DIR)/lfs_lane/$(2)/lfs_lane_$(4)_$(3).lib)
+
 define handoff_corner
-$(HANDOFF_WORK)/$(1)/$(2)/views_$(3).sha256: $(HANDOFF_WORK)/$(1)/$(2)/database.sha256 flow/handoff/views.tcl \
+$(HANDOFF_WORK)/$(1)/$(2)/views_func_$(3).sha256: $(HANDOFF_WORK)/$(1)/$(2)/database.sha256 flow/handoff/views.tcl \
   $(handoff_$(1)_sdc) $(KIT) $(handoff_$(2)_rules) $(handoff_$(2)_wire_rc) tools/layout_stage.tcl \
-  $(if $(filter lfs_top,$(1)),$(handoff_$(1)_$(2)_libs)_$(3).lib) FORCE
+  $(call handoff_block_lib,$(1),$(2),$(3),func) FORCE
 	$$(content_stamp)
 
-$(HANDOFF_DIR)/$(1)/$(2)/$(1)_$(3).spef $(if $(filter lfs_top,$(1)),$(HANDOFF_DIR)/$(1)/$(2)/$(1)_$(3).lib) &: \
-  $(HANDOFF_WORK)/$(1)/$(2)/views_$(3).sha256
-	HANDOFF_CORNER=$(3) HANDOFF_DB=$(HANDOFF_DIR)/$(1)/$(2)/$(1).odb HANDOFF_SDC=$(handoff_$(1)_sdc) \
-	  HANDOFF_BLOCK_LIBS="$(if $(filter lfs_top,$(1)),$(handoff_$(1)_$(2)_libs)_$(3).lib)" \
+$(HANDOFF_DIR)/$(1)/$(2)/$(1)_$(3).spef $(HANDOFF_DIR)/$(1)/$(2)/$(1)_func_$(3).lib &: \
+  $(HANDOFF_WORK)/$(1)/$(2)/views_func_$(3).sha256
+	$$(call handoff_view_session,$(1),$(2),$(3),func)
+	@grep -q '^\*SPEF' $(HANDOFF_DIR)/$(1)/$(2)/$(1)_$(3).spef
+$$(call handoff_record,$(HANDOFF_DIR)/$(1)/$(2)/$(1)_$(3).spef,$(1),$(2),spef,$(3),handoff/views)
+$$(call handoff_record,$(HANDOFF_DIR)/$(1)/$(2)/$(1)_func_$(3).lib,$(1),$(2),liberty,func_$(3),handoff/views)
+
+$(HANDOFF_WORK)/$(1)/$(2)/views_shift_$(3).sha256: $(HANDOFF_WORK)/$(1)/$(2)/database.sha256 flow/handoff/views.tcl \
+  $(handoff_$(1)_sdc) $(KIT) tools/layout_stage.tcl $(HANDOFF_DIR)/$(1)/$(2)/$(1)_$(3).spef \
+  $(call handoff_block_lib,$(1),$(2),$(3),shift) FORCE
+	$$(content_stamp)
+
+$(HANDOFF_DIR)/$(1)/$(2)/$(1)_shift_$(3).lib: $(HANDOFF_WORK)/$(1)/$(2)/views_shift_$(3).sha256
+	$$(call handoff_view_session,$(1),$(2),$(3),shift)
+$$(call handoff_record,$(HANDOFF_DIR)/$(1)/$(2)/$(1)_shift_$(3).lib,$(1),$(2),liberty,shift_$(3),handoff/views)
+endef
+
+# One view session: $(call handoff_view_session,design,variant,corner,mode)
+handoff_view_session = \
+	HANDOFF_CORNER=$(3) HANDOFF_MODE=$(4) HANDOFF_DB=$(HANDOFF_DIR)/$(1)/$(2)/$(1).odb HANDOFF_SDC=$(handoff_$(1)_sdc) \
+	  HANDOFF_BLOCK_LIBS="$(call handoff_block_lib,$(1),$(2),$(3),$(4))" \
 	  HANDOFF_RCX_RULES=$(handoff_$(2)_rules) HANDOFF_WIRE_RC=$(handoff_$(2)_wire_rc) \
 	  HANDOFF_WORK=$(HANDOFF_WORK)/$(1)/$(2) HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(2)/$(1)_$(3).spef \
-	  HANDOFF_LIBERTY=$(if $(filter lfs_top,$(1)),$(HANDOFF_DIR)/$(1)/$(2)/$(1)_$(3).lib) \
-	  $$(call LAYOUT_STAGE,flow/handoff/views.tcl,$(HANDOFF_WORK)/$(1)/$(2)/views_$(3).log,$(handoff_$(1)_checks),$$(handoff_$(1)_allow)) > /dev/null
-	@grep -q '^\*SPEF' $(HANDOFF_DIR)/$(1)/$(2)/$(1)_$(3).spef
-	$(if $(filter lfs_top,$(1)),@grep -q 'cell *( *"\?$(1)"\? *)' $(HANDOFF_DIR)/$(1)/$(2)/$(1)_$(3).lib)
-$$(call handoff_record,$(HANDOFF_DIR)/$(1)/$(2)/$(1)_$(3).spef,$(1),$(2),spef,$(3),handoff/views)
-
-$(if $(filter lfs_lane,$(1)),$(call handoff_lane_lib,$(1),$(2),$(3)),$(call handoff_top_lib,$(1),$(2),$(3)))
-endef
-
-# The lane's timing views are the ones the top was built and signed off with.
-define handoff_lane_lib
-$(HANDOFF_DIR)/$(1)/$(2)/$(1)_$(3).lib: $(handoff_$(1)_$(2)_libs)_$(3).lib
-	@mkdir -p $$(@D)
-	cp $$< $$@
-$$(call handoff_record,$(HANDOFF_DIR)/$(1)/$(2)/$(1)_$(3).lib,$(1),$(2),liberty,$(3),$(word 5,$(handoff_$(1)_$(2)_stages)))
-endef
-
-define handoff_top_lib
-$$(call handoff_record,$(HANDOFF_DIR)/$(1)/$(2)/$(1)_$(3).lib,$(1),$(2),liberty,$(3),handoff/views)
-endef
+	  HANDOFF_LIBERTY=$(HANDOFF_DIR)/$(1)/$(2)/$(1)_$(4)_$(3).lib \
+	  $(call LAYOUT_STAGE,flow/handoff/views.tcl,$(HANDOFF_WORK)/$(1)/$(2)/views_$(4)_$(3).log,$(handoff_$(1)_checks),$(handoff_$(1)_allow)) > /dev/null && \
+	grep -q 'cell *( *"\?$(1)"\? *)' $(HANDOFF_DIR)/$(1)/$(2)/$(1)_$(4)_$(3).lib
 
 define handoff_mode
 $(HANDOFF_WORK)/$(1)/$(2)/mode_$(3).sha256: $(HANDOFF_WORK)/$(1)/$(2)/database.sha256 flow/handoff/modes.tcl \
@@ -205,7 +208,7 @@ handoff_eco_pairs = $(ECO_LANE_DB):$(call handoff_eco_path,$(handoff_lfs_lane_ec
   $(ECO_LANE_DEF):$(call handoff_eco_path,$(handoff_lfs_lane_eco_def)) \
   $(ECO_LANE_GDS):$(call handoff_eco_path,$(handoff_lfs_lane_eco_gds)) \
   $(ECO_TOP_LANE_LEF):$(call handoff_eco_path,$(handoff_lfs_lane_eco_lef)) \
-  $(ECO_LANE_DIR)/lfs_lane_SS.lib:$(call handoff_eco_path,$(handoff_lfs_lane_eco_libs)_SS.lib) \
+  $(ECO_LANE_DIR)/lfs_lane_SS.lib:$(call handoff_eco_path,$(handoff_lfs_top_eco_libs)_SS.lib) \
   $(ECO_TOP_DB):$(call handoff_eco_path,$(handoff_lfs_top_eco_db)) \
   $(ECO_TOP_DEF):$(call handoff_eco_path,$(handoff_lfs_top_eco_def)) \
   $(ECO_TOP_GDS):$(call handoff_eco_path,$(handoff_lfs_top_eco_gds)) \

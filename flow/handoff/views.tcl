@@ -1,4 +1,5 @@
-# Parasitics of one level at one corner, and for the top its timing view
+# Timing view of one level at one corner in one mode, and in the function
+# mode the parasitics of that corner
 # One corner a session, because with several loaded every view would get
 # the slow corner's clock to output.
 
@@ -9,6 +10,10 @@ switch $corner {
   TT {set libs $kit_typical_libs}
   FF {set libs $kit_fast_libs}
   default {error "views.tcl: unknown corner $corner"}
+}
+set mode $::env(HANDOFF_MODE)
+if {$mode ni {func shift}} {
+  error "views.tcl: unknown mode $mode"
 }
 foreach lib [concat $libs $kit_macro_libs $::env(HANDOFF_BLOCK_LIBS)] {
   read_liberty $lib
@@ -41,7 +46,7 @@ foreach line $lines {
   lappend kept $line
 }
 file mkdir $::env(HANDOFF_WORK)
-set sdc_copy $::env(HANDOFF_WORK)/${design}_${corner}_view.sdc
+set sdc_copy $::env(HANDOFF_WORK)/${design}_${mode}_${corner}_view.sdc
 set copy [open $sdc_copy w]
 puts -nonewline $copy [join $kept \n]
 close $copy
@@ -49,20 +54,27 @@ foreach line $dropped {
   puts "views: left out: $line"
 }
 
-# The scan paths stay in for both modes, as in the lane's views.
-set ::env(SIGNOFF_MODE) func
+# Parasitics
+# The function-mode session extracts the wires and writes the SPEF file, and
+# both modes' views are made from that file.
+if {$mode eq "func"} {
+  source $::env(HANDOFF_WIRE_RC)
+  extract_parasitics -ext_model_file $::env(HANDOFF_RCX_RULES)
+  write_spef $::env(HANDOFF_SPEF)
+}
+read_spef $::env(HANDOFF_SPEF)
+
+# Each view holds scan_en (and test_mode where it has loads) as sign-off's
+# mode does: at 0 in the function mode, where the scan paths drop out, and at
+# 1 in the shift mode, whose clock is the 100 MHz shift clock. The port
+# budgets name the register nearest the mean clock arrival, so the SDC is
+# read once the wires are in.
+set ::env(SIGNOFF_MODE) $mode
 set ::env(SDC_PORT_DRIVERS) 0
-set ::env(SDC_FREE_SCAN_ENABLE) 1
+set ::env(SDC_FREE_SCAN_ENABLE) 0
 set ::clock_tree_built 1
 read_sdc $sdc_copy
 set_propagated_clock [all_clocks]
-
-# Parasitics
-# The timing view is made from the same parasitics as the SPEF file.
-source $::env(HANDOFF_WIRE_RC)
-extract_parasitics -ext_model_file $::env(HANDOFF_RCX_RULES)
-write_spef $::env(HANDOFF_SPEF)
-read_spef $::env(HANDOFF_SPEF)
 
 # The top sets its unread inputs aside, as its own stages do.
 if {$design eq "lfs_top"} {
@@ -70,6 +82,4 @@ if {$design eq "lfs_top"} {
   check_constrained
 }
 
-if {$::env(HANDOFF_LIBERTY) ne ""} {
-  write_timing_model -library_name ${design}_$corner $::env(HANDOFF_LIBERTY)
-}
+write_timing_model -library_name ${design}_${mode}_$corner $::env(HANDOFF_LIBERTY)
