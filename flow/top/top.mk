@@ -4,9 +4,13 @@
 
 TOP_DIR := $(BUILD)/top
 TOP_SDC := constraints/lfs_top.sdc
-# Once the lane is routed, the top takes a lane abstract of its own that leaves the pins open.
-# Before that, the lane's own LEF serves placement.
-TOP_LANE_LEF ?= $(if $(wildcard $(LANE_DIR)/5_route.odb),$(TOP_DIR)/lfs_lane.lef,$(LANE_DIR)/lfs_lane.lef)
+# The top is laid out on a lane abstract of its own, made from the routed lane,
+# that leaves the pins open. It is named outright. An earlier version took
+# the lane's own LEF until the routed lane existed, but make decides that when
+# it reads this file: a make that routes the lane on the way, or a make below
+# one that started before the lane was routed (the export hands the choice
+# down), laid the whole top out on the lane's own LEF, and its routing failed.
+TOP_LANE_LEF ?= $(TOP_DIR)/lfs_lane.lef
 TOP_LANE_LIB ?= $(LANE_DIR)/lfs_lane_SS.lib
 TOP_LANE_LIB_FAST ?= $(LANE_DIR)/lfs_lane_FF.lib
 export TOP_DIR TOP_NETLIST TOP_SDC TOP_LANE_LEF TOP_LANE_LIB TOP_LANE_LIB_FAST TOOL_THREADS
