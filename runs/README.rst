@@ -37,6 +37,11 @@ run   what                                 stage reached   WNS (ps)   TNS      h
 10    top, kit-update ECO, first run       sign-off        +18.3      0        +13.0 FF   0         0      FAIL on ir sites
 10    top, kit-update ECO, new sites       sign-off        +18.3      0        +13.0 FF   0         0      PASS, 0 changed
 10    lane --release, lane ECO --release   sign-off        +41.3      0        +8.8 FF    0         0      PASS, PASS
+11    make signoff --release, first        sign-off        n/a        n/a      n/a        n/a       n/a    top routing FAIL
+11    make signoff --release, lane         sign-off        +41.3      0        +8.8 FF    0         0      PASS, 29 checks
+11    make signoff --release, lane ECO     sign-off        +35.6      0        +9.3 FF    0         0      PASS, 30 checks
+11    make signoff --release, top          sign-off        +20.9      0        +12.9 FF   0         0      PASS, 30 checks
+11    make signoff --release, top ECO      sign-off        +18.3      0        +13.0 FF   0         0      PASS, 31 checks
 ====  ===================================  ==============  =========  =======  =========  ========  =====  ===============
 
 Records: `first synthesis <01-first-synthesis.rst>`_, `first bench runs
@@ -44,4 +49,5 @@ Records: `first synthesis <01-first-synthesis.rst>`_, `first bench runs
 `top back end <05-top-backend.rst>`_, `final sign-off and own checks <06-final-signoff.rst>`_,
 `second review, top mesh and sign-off <07-second-review-and-mesh.rst>`_, `kit-update ECO <08-kit-update-eco.rst>`_,
 `closure at the specified outlines <09-closure-at-53.rst>`_, `kit-update ECO on the re-closed design and
-hand-off <10-kit-update-eco-and-hand-off.rst>`_.
+hand-off <10-kit-update-eco-and-hand-off.rst>`_, `release 1.0: the clean-checkout sign-off run
+<11-release.rst>`_.
