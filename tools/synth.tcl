@@ -22,7 +22,22 @@ set_thread_count $threads
 # the first library sets the units (ps and fF).
 read_liberty {*}$kit_slow_libs
 read_liberty {*}$kit_macro_libs
-set_dont_use [concat $kit_dont_use {SDF*}]
+# A level built on the updated kit is never offered a cell that the update
+# bans: SYNTH_BANNED names the list, one cell first on each line.
+set banned {}
+if {[info exists ::env(SYNTH_BANNED)] && $::env(SYNTH_BANNED) ne ""} {
+  set channel [open $::env(SYNTH_BANNED)]
+  foreach line [split [read $channel] \n] {
+    if {[string trim $line] ne ""} {
+      lappend banned [lindex [split $line \t] 0]
+    }
+  }
+  close $channel
+  if {![llength $banned]} {
+    error "synthesis: $::env(SYNTH_BANNED) lists no cell"
+  }
+}
+set_dont_use [concat $kit_dont_use {SDF*} $banned]
 read_lef $kit_tech_lef {*}$kit_cell_lefs {*}$kit_macro_lefs
 
 # Registers
