@@ -197,3 +197,4 @@ lane-equivalence-negative: $(LANE_PROOF)
 -include flow/top/top.mk
 -include mk/*.mk
 include eco/eco.mk
+include flow/top/top8.mk

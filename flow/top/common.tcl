@@ -2,7 +2,12 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/../common/kit.tcl
-source $flow_dir/settings.tcl
+# A configuration names its own settings, which start from the six-lane top's.
+if {[info exists ::env(TOP_SETTINGS)] && $::env(TOP_SETTINGS) ne ""} {
+  source $::env(TOP_SETTINGS)
+} else {
+  source $flow_dir/settings.tcl
+}
 
 set build_dir $::env(TOP_DIR)
 set_thread_count $::env(TOOL_THREADS)
@@ -18,10 +23,38 @@ if {$lanes_timed} {
 # Repair adds no scan flops or clock gates of its own.
 set dont_use_cells [concat $kit_dont_use {SDF* ICG*}]
 
+# A level built on the updated kit takes its technology LEF, its layer RC table and its
+# extraction rules from the kit-update copy named by TOP_UPDATED_KIT, and repair is never
+# offered a banned cell.
+if {[info exists ::env(TOP_UPDATED_KIT)] && $::env(TOP_UPDATED_KIT) ne ""} {
+  set updated_kit $::env(TOP_UPDATED_KIT)
+  set kit_tech_lef $updated_kit/[file tail $kit_tech_lef]
+  set kit_wire_rc $updated_kit/setRC.tcl
+  set kit_rcx_rules $updated_kit/rcx_patterns.rules
+  set channel [open $updated_kit/banned_cells.txt]
+  set updated_kit_banned {}
+  set banned_count 0
+  foreach line [split [read $channel] \n] {
+    if {[string trim $line] ne ""} {
+      lappend updated_kit_banned [lindex [split $line \t] 0]
+      incr banned_count
+    }
+  }
+  close $channel
+  foreach file [list $kit_tech_lef $kit_wire_rc $kit_rcx_rules] {
+    if {![file exists $file]} {
+      error "updated kit: no $file"
+    }
+  }
+  if {$banned_count == 0} {
+    error "updated kit: $updated_kit/banned_cells.txt lists no cell"
+  }
+}
+
 # Placement repairs setup in the functional mode, with scan_en held as sign-off holds it.
 # Shift paths need hold repair, which comes once the clock tree is built.
 proc read_constraints {{mode func}} {
-  global kit_wire_rc dont_use_cells
+  global kit_wire_rc dont_use_cells updated_kit_banned
   set ::env(SIGNOFF_MODE) $mode
   read_sdc $::env(TOP_SDC)
   source $kit_wire_rc
@@ -29,6 +62,15 @@ proc read_constraints {{mode func}} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   set_dont_use $dont_use_cells
+  # The banned cells of the libraries that the session has read; the rest are never offered.
+  if {[info exists updated_kit_banned]} {
+    foreach name $updated_kit_banned {
+      set cells [get_lib_cells -quiet */$name]
+      if {[llength $cells]} {
+        set_dont_use $cells
+      }
+    }
+  }
 }
 
 proc load_stage {name} {

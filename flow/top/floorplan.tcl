@@ -10,14 +10,22 @@ foreach file $liberty_files {
   read_liberty $file
 }
 read_verilog $::env(TOP_NETLIST)
-link_design lfs_top
+link_design $top_design
 read_constraints
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Lanes by instance name, so u_lane0 lands in the south-west corner
-set lanes [lsort -dictionary [lmap lane [get_cells -filter "ref_name == lfs_lane"] {get_full_name $lane}]]
+# Lanes by the number in their instance name, so u_lane0 lands in the south-west corner
+set lanes {}
+foreach lane [get_cells -filter "ref_name == lfs_lane"] {
+  set name [get_full_name $lane]
+  if {![regexp {u_lane([0-9]+)$} $name -> number]} {
+    error "lane instance $name has no lane number"
+  }
+  lappend lanes [list $number $name]
+}
+set lanes [lmap lane [lsort -integer -index 0 $lanes] {lindex $lane 1}]
 if {[llength $lanes] != $lane_columns * $lane_rows} {
   error "expected [expr {$lane_columns * $lane_rows}] lanes, found [llength $lanes]"
 }
@@ -34,8 +42,15 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
+# A spine set to fill takes the height that the lanes and the edge margins leave, so the
+# width alone sets the die.
+set spine_fills [expr {$spine_height eq "fill"}]
 set needed_width [expr {$lane_columns * $lane_width + ($lane_columns - 1) * $channel_width + 2 * $edge_margin}]
-set needed_height [expr {$lane_rows * $lane_height + $spine_height + 2 * $edge_margin}]
+if {$spine_fills} {
+  set needed_height [expr {$lane_rows * $lane_height + 2 * $edge_margin}]
+} else {
+  set needed_height [expr {$lane_rows * $lane_height + $spine_height + 2 * $edge_margin}]
+}
 # Width and height are whole multiples of 15 sites and 2 rows, so the die is exactly 3:2.
 set width_step [expr {15 * $site_width}]
 set height_step [expr {2 * $row_height}]
@@ -45,6 +60,9 @@ if {abs($width_step / $height_step - $aspect_ratio) > 1e-9} {
 set steps [expr {int(ceil(max($needed_width / $width_step, $needed_height / $height_step) - 1e-9))}]
 set die_width [expr {$steps * $width_step}]
 set die_height [expr {$steps * $height_step}]
+if {$spine_fills} {
+  set spine_height [expr {$die_height - $lane_rows * $lane_height - 2 * $edge_margin}]
+}
 
 # The core stays inside the die by its own margin, so the grid's straps stop short of the
 # die edge, and the lanes stand a little further in.

@@ -33,7 +33,7 @@ odb::dbBox_create $receiver_region $spine_left $spine_low \
 set receiver_group [odb::dbGroup_create $receiver_region receiver]
 set receiver_cells 0
 foreach inst [$block getInsts] {
-  if {[regexp {^u_rx\.u_skid\.(captured|accepted|ready_q)} [$inst getName]]} {
+  if {[regexp "^[string map {. \\.} $hierarchy_prefix]u_rx\\.u_skid\\.(captured|accepted|ready_q)" [$inst getName]]} {
     $receiver_group addInst $inst
     incr receiver_cells
   }

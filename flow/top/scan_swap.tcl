@@ -10,7 +10,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # DFFHQNxN has the scan twin SDFHxN with the same CLK, D and QN pins. The twin has
 # more pins, so each flop is made anew under its own name.
 # The reset synchronizers stay off the chains, because test mode bypasses them.
-set unscanned {^u_(core|apb)_reset\.stage[123]}
+set unscanned "^[string map {. \\.} $hierarchy_prefix]u_(core|apb)_reset\\.stage\[123\]"
 set flops {}
 foreach inst [$block getInsts] {
   if {[regexp {^DFFHQNx[123]_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName]]

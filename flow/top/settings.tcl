@@ -1,5 +1,8 @@
 # lfs_top layout settings
 
+set top_design lfs_top
+set hierarchy_prefix {}
+
 # outline
 # The die is the smallest 3:2 rectangle that holds the lane array with its channels,
 # the spine and the edge margin on every side.
@@ -10,6 +13,14 @@ set edge_margin 2.0
 set core_margin 1.0
 set lane_columns 3
 set lane_rows 2
+
+# pins
+# Channels by place: first, middle (nearest the die's centre) or last. Mode info comes
+# down two channels, the data bus split between them. Test pins take one channel, or two,
+# each lane's chains then on its side of the die.
+set mi_pin_channels {first last}
+set apb_pin_channel first
+set test_pin_channels {last}
 
 # keep-outs
 set macro_halo_x 2.16

@@ -105,13 +105,18 @@ $(TOP_DIR)/lfs_top.gds: $(TOP_DIR)/route.def $(TOP_LANE_GDS) $(TOP_LANE_LEF) flo
 # Bump sites as power sources for the sign-off configuration
 # A bump pad sits on its strap over the pad's whole length, so each site feeds the strap at
 # points 2 um apart along it.
-top-bump-sources: $(TOP_DIR)/pdn.odb
+# $(call bump_sources,layout folder)
+define bump_sources
 	@pad=$$(awk '$$2 == "bump_pad_size" { print $$3 }' flow/top/bumps.tcl); \
 	for net in VDD VSS; do \
 	  awk -v net=$$net -v pad=$$pad '$$1 == net { for (d = -pad / 2; d <= pad / 2 + 1e-6; d += 2) \
 	      list = list (list == "" ? "" : ", ") sprintf("[\"%s\", %s, %.3f]", $$2, $$3, $$4 + d) } \
-	    END { printf("sources.%s = [%s]\n", net, list) }' $(TOP_DIR)/bump_sites.txt; \
+	    END { printf("sources.%s = [%s]\n", net, list) }' $(1)/bump_sites.txt; \
 	done
+endef
+
+top-bump-sources: $(TOP_DIR)/pdn.odb
+	$(call bump_sources,$(TOP_DIR))
 
 # Pictures
 # OpenROAD draws them from the DEF, because it cannot read the router's databases.
