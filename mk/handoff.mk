@@ -1,6 +1,8 @@
-# Hand-off views of both levels, frozen and after the kit-update ECO
+# Hand-off views of both levels, frozen and after the kit-update ECO, and of the
+# eight-lane derivative, which is built on the updated kit
 
-.PHONY: handoff handoff-eco-paths $(foreach design,lfs_lane lfs_top,$(foreach variant,frozen eco,handoff-$(design)-$(variant)))
+.PHONY: handoff handoff-eco-paths $(foreach design,lfs_lane lfs_top,$(foreach variant,frozen eco,handoff-$(design)-$(variant))) \
+  handoff-lfs_top8-updated
 
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
@@ -13,6 +15,7 @@ HANDOFF_MODES := func shift
 HANDOFF_LANE_DIR ?= $(LANE_DIR)
 HANDOFF_TOP_DIR ?= $(TOP_DIR)
 HANDOFF_ECO_DIR ?= $(BUILD)/eco
+HANDOFF_TOP8_DIR ?= $(BUILD)/top8
 
 handoff_lfs_lane_frozen_db := $(HANDOFF_LANE_DIR)/5_route.odb
 handoff_lfs_lane_frozen_def := $(HANDOFF_LANE_DIR)/5_route.def
@@ -38,8 +41,21 @@ handoff_lfs_top_eco_gds := $(HANDOFF_ECO_DIR)/top/lfs_top.gds
 handoff_lfs_top_eco_libs := $(HANDOFF_ECO_DIR)/lane/lfs_lane
 handoff_lfs_top_eco_stages := eco/top eco/top eco/top_stream
 
+# The derivative has one variant, on the updated kit, and its lanes are the
+# lane after the ECO.
+handoff_lfs_top8_updated_db := $(HANDOFF_TOP8_DIR)/route.odb
+handoff_lfs_top8_updated_def := $(HANDOFF_TOP8_DIR)/route.def
+handoff_lfs_top8_updated_gds := $(HANDOFF_TOP8_DIR)/lfs_top8.gds
+handoff_lfs_top8_updated_libs := $(HANDOFF_ECO_DIR)/lane/lfs_lane
+handoff_lfs_top8_updated_lane := eco
+handoff_lfs_top8_updated_stages := top8/route top8/route top8/stream
+
 handoff_lfs_lane_sdc := constraints/lfs_lane.sdc
 handoff_lfs_top_sdc := constraints/lfs_top.sdc
+handoff_lfs_top8_sdc := constraints/lfs_top.sdc
+
+# Levels that hold lanes
+HANDOFF_TOPS := lfs_top lfs_top8
 
 # End checks and codes that the sessions let pass
 # The top's unread write data bits (apb_pwdata[31:2]) count as unconstrained
@@ -50,12 +66,16 @@ handoff_lfs_lane_checks := clocked timed
 handoff_lfs_top_checks := clocked
 handoff_lfs_lane_allow :=
 handoff_lfs_top_allow := $(TOP_BACKEND_ALLOW)
+handoff_lfs_top8_checks := $(handoff_lfs_top_checks)
+handoff_lfs_top8_allow := $(handoff_lfs_top_allow)
 
 # The ECO's extraction rules and wire table are the patched copies.
 handoff_frozen_rules := $(KIT_DIR)/rcx_patterns.rules
 handoff_frozen_wire_rc := $(KIT_DIR)/setRC.tcl
 handoff_eco_rules := $(HANDOFF_ECO_DIR)/kit_update/rcx_patterns.rules
 handoff_eco_wire_rc := $(HANDOFF_ECO_DIR)/kit_update/setRC.tcl
+handoff_updated_rules := $(handoff_eco_rules)
+handoff_updated_wire_rc := $(handoff_eco_wire_rc)
 
 # Records of the manifest: file|level|variant|view|corner or mode|stage
 HANDOFF_RECORDS :=
@@ -84,12 +104,12 @@ $(HANDOFF_WORK)/$(1)/$(2)/database.sha256: $(HANDOFF_DIR)/$(1)/$(2)/$(1).odb FOR
 
 # Netlist without physical-only cells
 $(HANDOFF_WORK)/$(1)/$(2)/netlist.sha256: $(HANDOFF_WORK)/$(1)/$(2)/database.sha256 flow/common/netlist.tcl $(KIT) \
-  $(if $(filter lfs_top,$(1)),$(handoff_$(1)_$(2)_libs)_SS.lib) FORCE
+  $(if $(filter $(HANDOFF_TOPS),$(1)),$(handoff_$(1)_$(2)_libs)_SS.lib) FORCE
 	$$(content_stamp)
 
 $(HANDOFF_DIR)/$(1)/$(2)/$(1).v: $(HANDOFF_WORK)/$(1)/$(2)/netlist.sha256
 	NETLIST_DB=$(HANDOFF_DIR)/$(1)/$(2)/$(1).odb NETLIST_FILE=$$@ \
-	  NETLIST_LIBS="$(if $(filter lfs_top,$(1)),$(handoff_$(1)_$(2)_libs)_SS.lib)" \
+	  NETLIST_LIBS="$(if $(filter $(HANDOFF_TOPS),$(1)),$(handoff_$(1)_$(2)_libs)_SS.lib)" \
 	  $$(call WRITE_NETLIST,flow/common/netlist.tcl,$(HANDOFF_WORK)/$(1)/$(2)/netlist.log)
 	@grep -q '^module $(1)\b' $$@
 $$(call handoff_record,$(HANDOFF_DIR)/$(1)/$(2)/$(1).v,$(1),$(2),netlist,none,handoff/netlist)
@@ -104,9 +124,11 @@ handoff-$(1)-$(2): $$(filter $(HANDOFF_DIR)/$(1)/$(2)/%,$$(subst |, ,$$(HANDOFF_
 endef
 
 # The function-mode session of a corner extracts the SPEF file, and the
-# shift-mode session reads it. The top's views read the lane's hand-off view
-# of the same variant, corner and mode.
-handoff_block_lib = $(if $(filter lfs_top,$(1)),$(HANDOFF_DIR)/lfs_lane/$(2)/lfs_lane_$(4)_$(3).lib)
+# shift-mode session reads it. A top's views read the lane's hand-off view
+# of the same corner and mode, and of the same variant or the one that the
+# top names.
+handoff_lane_variant = $(or $(handoff_$(1)_$(2)_lane),$(2))
+handoff_block_lib = $(if $(filter $(HANDOFF_TOPS),$(1)),$(HANDOFF_DIR)/lfs_lane/$(call handoff_lane_variant,$(1),$(2))/lfs_lane_$(4)_$(3).lib)
 
 define handoff_corner
 $(HANDOFF_WORK)/$(1)/$(2)/views_func_$(3).sha256: $(HANDOFF_WORK)/$(1)/$(2)/database.sha256 flow/handoff/views.tcl \
@@ -144,12 +166,12 @@ handoff_view_session = \
 define handoff_mode
 $(HANDOFF_WORK)/$(1)/$(2)/mode_$(3).sha256: $(HANDOFF_WORK)/$(1)/$(2)/database.sha256 flow/handoff/modes.tcl \
   $(handoff_$(1)_sdc) $(KIT) $(handoff_$(2)_rules) $(handoff_$(2)_wire_rc) tools/layout_stage.tcl \
-  $(if $(filter lfs_top,$(1)),$(handoff_$(1)_$(2)_libs)_SS.lib) FORCE
+  $(if $(filter $(HANDOFF_TOPS),$(1)),$(handoff_$(1)_$(2)_libs)_SS.lib) FORCE
 	$$(content_stamp)
 
 $(HANDOFF_DIR)/$(1)/$(2)/$(1)_$(3).sdc: $(HANDOFF_WORK)/$(1)/$(2)/mode_$(3).sha256
 	HANDOFF_MODE=$(3) HANDOFF_DB=$(HANDOFF_DIR)/$(1)/$(2)/$(1).odb HANDOFF_SDC=$(handoff_$(1)_sdc) \
-	  HANDOFF_BLOCK_LIBS="$(if $(filter lfs_top,$(1)),$(handoff_$(1)_$(2)_libs)_SS.lib)" \
+	  HANDOFF_BLOCK_LIBS="$(if $(filter $(HANDOFF_TOPS),$(1)),$(handoff_$(1)_$(2)_libs)_SS.lib)" \
 	  HANDOFF_RCX_RULES=$(handoff_$(2)_rules) HANDOFF_WIRE_RC=$(handoff_$(2)_wire_rc) HANDOFF_MODE_SDC=$$@ \
 	  HANDOFF_WORK=$(HANDOFF_WORK)/$(1)/$(2) \
 	  $$(call LAYOUT_STAGE,flow/handoff/modes.tcl,$(HANDOFF_WORK)/$(1)/$(2)/mode_$(3).log,$(handoff_$(1)_checks),$$(handoff_$(1)_allow)) > /dev/null
@@ -181,6 +203,8 @@ endef
 $(foreach variant,frozen eco,$(eval $(call handoff_lane_lef,lfs_lane,$(variant))))
 $(foreach variant,frozen eco,$(eval $(call handoff_top_lef,lfs_top,$(variant))))
 $(foreach design,lfs_lane lfs_top,$(foreach variant,frozen eco,$(eval $(call handoff_views,$(design),$(variant)))))
+$(eval $(call handoff_top_lef,lfs_top8,updated))
+$(eval $(call handoff_views,lfs_top8,updated))
 
 HANDOFF_FILES = $(foreach record,$(HANDOFF_RECORDS),$(firstword $(subst |, ,$(record))))
 
@@ -198,7 +222,7 @@ $(HANDOFF_DIR)/manifest.csv: $(HANDOFF_FILES) mk/handoff.mk
 # from an earlier version of this target is not handed off unlisted.
 handoff: handoff-eco-paths $(HANDOFF_DIR)/manifest.csv
 	@listed=$$(printf '%s\n' $(HANDOFF_FILES) | sort); \
-	found=$$(find $(HANDOFF_DIR)/lfs_lane $(HANDOFF_DIR)/lfs_top -type f | sort); \
+	found=$$(find $(HANDOFF_DIR)/lfs_lane $(HANDOFF_DIR)/lfs_top $(HANDOFF_DIR)/lfs_top8 -type f | sort); \
 	extra=$$(comm -13 <(echo "$$listed") <(echo "$$found")); \
 	if [ -n "$$extra" ]; then echo "handoff: files without a record:"; echo "$$extra"; exit 1; fi
 
@@ -213,7 +237,9 @@ handoff_eco_pairs = $(ECO_LANE_DB):$(call handoff_eco_path,$(handoff_lfs_lane_ec
   $(ECO_TOP_DEF):$(call handoff_eco_path,$(handoff_lfs_top_eco_def)) \
   $(ECO_TOP_GDS):$(call handoff_eco_path,$(handoff_lfs_top_eco_gds)) \
   $(KIT_UPDATE_DIR)/rcx_patterns.rules:$(call handoff_eco_path,$(handoff_eco_rules)) \
-  $(KIT_UPDATE_DIR)/setRC.tcl:$(call handoff_eco_path,$(handoff_eco_wire_rc))
+  $(KIT_UPDATE_DIR)/setRC.tcl:$(call handoff_eco_path,$(handoff_eco_wire_rc)) \
+  $(TOP8_DIR)/route.odb:$(handoff_lfs_top8_updated_db) \
+  $(TOP8_DIR)/lfs_top8.gds:$(handoff_lfs_top8_updated_gds)
 
 handoff-eco-paths:
 	@status=0; \

@@ -22,7 +22,7 @@ read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 
 # The top sets its unread inputs aside, as its own stages do.
-if {[[ord::get_db_block] getName] eq "lfs_top"} {
+if {[[ord::get_db_block] getName] in {lfs_top lfs_top8}} {
   source flow/top/clock_taps.tcl
   check_constrained
 }

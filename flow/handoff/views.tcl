@@ -77,7 +77,7 @@ read_sdc $sdc_copy
 set_propagated_clock [all_clocks]
 
 # The top sets its unread inputs aside, as its own stages do.
-if {$design eq "lfs_top"} {
+if {$design in {lfs_top lfs_top8}} {
   source flow/top/clock_taps.tcl
   check_constrained
 }
