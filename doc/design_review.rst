@@ -214,3 +214,70 @@ from the specification and run on the design as it stands.
      - bench ``core_reset``, last phase: 24 one-edge resets in test mode on
        the edges before the result, failing on the RTL before the fix
 
+
+Review of the eight-lane derivative
+-----------------------------------
+
+The findings below come from the review of the plan for the eight-lane
+derivative ``lfs_top8`` against the requirements and the six-lane build. Each
+case held for the plan as it was written, and the fix is the change to the
+plan. The last column names the
+check or run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - The first plan took a 2:1 outline (682.9 x 340.2 um) with a die-area
+       limit of its own, 250,000 um2. The requirements' top is a 3:2
+       rectangle, and the targets script, which hard-coded six lanes in three
+       columns, would fail the aspect, the channels and the planned size on
+       it.
+     - high
+     - The derivative keeps every target of the six-lane top: a 3:2 outline
+       of about 682.9 x 455.2 um with a spine of about 155 um, a die area of
+       at most 315,000 um2 in the locked limits, and a planned size of about
+       252,000 cells and 66 macros. The targets script takes the lane count,
+       columns, aspect and planned size from the configuration it checks.
+     - ``make targets-top8`` and ``targets-top8-negative`` (a 2:1 outline, a
+       13 um channel); the sign-off goal on ``die_area_um2``
+   * - R20
+     - The plan built "the same RTL with ``NUM_LANES`` = 8" under the name
+       ``lfs_top``. The bench fixed six lanes, 14 chains and the ID
+       0x4C465306 and rejected winners 6 and 7, so gate simulation and
+       equivalence would fail on the eight-lane netlist. Two hard blocks
+       named ``lfs_top`` with different sizes and 14 or 18 chains would
+       collide in LEF, Liberty and netlist, and ``make handoff`` would write
+       both to one folder. The APB chain moves from ``scan_in[13]`` to
+       ``scan_in[17]``, so the six-lane port budgets would give lane 6's
+       chain the APB budget.
+     - high
+     - Module ``lfs_top8`` in its own file, holding ``lfs_top`` with
+       ``NUM_LANES`` = 8, with its own design file. A bench configuration
+       takes the lane count from the design, with cases in which candidates
+       6 and 7 win each plane. Hand-off views under its own name, and port
+       budgets for 18 chains (16 the core chain, 17 the APB chain). The
+       interface document and the integration notes state the chains and the
+       ID. The RTL of ``lfs_top`` and the six-lane build are left as they
+       are.
+     - every bench run on the ``lfs_top8`` RTL and netlists; equivalence;
+       the constraint checks; the comparison of the six-lane routed DEFs
+       with those of release 1.0
+   * - R21
+     - Running the derivative's sign-off beside the two six-lane top
+       sign-offs needs about 32 + 19 = 51 GB of the machine's 47 GB. Two at a
+       time, with the lane runs first, ends near 5 h 12 min, so the plan's
+       4.5 h and 42 GB could not both hold.
+     - medium
+     - ``make`` never runs more than two top-level sign-offs at once and
+       splits the cores between them. The derivative's sign-off is measured
+       alone first, and the release run's length is set from the
+       measurements, to end within about five hours.
+     - the runs record of the derivative's first sign-off (time per check,
+       peak memory) and the release run's record

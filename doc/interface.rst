@@ -3,7 +3,9 @@ Interface
 
 This document gives everything that is seen at the ports and registers of
 ``lfs_top`` and of the lane partition ``lfs_lane``. A testbench can be written
-from it and from the filter rules in the specification.
+from it and from the filter rules in the specification. The eight-lane
+derivative ``lfs_top8`` differs from ``lfs_top`` only as its own section below
+says.
 
 Parameters
 ----------
@@ -14,7 +16,8 @@ name           default  meaning
 ``NUM_LANES``  6        lanes and candidates per superblock (6 or 8)
 =============  =======  ==================================================
 
-``NUM_LANES`` is set in ``lfs_top`` and is not overridden from outside. The
+The six-lane top ``lfs_top`` takes the default. The derivative ``lfs_top8``
+holds ``lfs_top`` with ``NUM_LANES`` = 8, and no other value is built. The
 number of scan chains at the top follows from it (``SCAN_CHAINS`` below).
 
 Top-level ports
@@ -131,7 +134,7 @@ beat   bits       field
 =====  =========  ==========================================================
 
 Eight candidates fit the header. With ``NUM_LANES`` = 6, candidates 6 and 7 are
-ignored.
+ignored, and with 8 (``lfs_top8``) every candidate is used.
 
 With bit 38 of beat 0 set, the left levels of beat 1 (bits 29:0) are ignored.
 The unit takes them from the last result it put into the result FIFO: luma
@@ -330,6 +333,38 @@ chains                     flip-flops
 2 NUM_LANES                the top's ``clk`` domain
 2 NUM_LANES + 1            the APB domain, clocked by ``apb_pclk``
 =========================  ==========================================================
+
+Eight-lane derivative
+---------------------
+
+``lfs_top8`` behaves as ``lfs_top`` with ``NUM_LANES`` = 8. Its ports are those
+of ``lfs_top``, with the same names, clocks, modes and budgets, and its
+streams, registers, resets and test mode work as described above. Only the
+following differ:
+
+======================================  =============  =============
+item                                    ``lfs_top``    ``lfs_top8``
+======================================  =============  =============
+``scan_in``, ``scan_out`` width         14             18
+ID register                             0x4C465306     0x4C465308
+candidates used (header beats 2 to 5)   0 to 5         0 to 7
+winner fields (result beat 0)           0 to 5         0 to 7
+======================================  =============  =============
+
+The winner fields are four bits wide in both tops, so a result of
+``lfs_top8`` has the same layout. Its chains are numbered as follows:
+
+===============  ====================================================================  ==========
+chains           flip-flops                                                            budget
+===============  ====================================================================  ==========
+2 k and 2 k + 1  lane k's chains 0 and 1, then lane k's chains 2 and 3 (k = 0 to 7)    test ports
+16               the top's ``clk`` domain                                              test ports
+17               the APB domain, clocked by ``apb_pclk``                               APB ports
+===============  ====================================================================  ==========
+
+The budgets are those of the integration notes (Port budgets). Note that
+``scan_in[13]`` and ``scan_out[13]``, the APB chain of ``lfs_top``, belong to
+lane 6 in ``lfs_top8`` and take the test budgets there.
 
 Lane partition ports
 --------------------

@@ -206,8 +206,8 @@ Architecture
 ------------
 
 The design has two levels. The lane ``lfs_lane`` is a hardened partition
-placed ``NUM_LANES`` times (``u_lane0`` to ``u_lane5``), and the top
-``lfs_top`` holds the shared logic and the lanes.
+placed ``NUM_LANES`` times (``u_lane0`` to ``u_lane5`` in the six-lane top),
+and the top ``lfs_top`` holds the shared logic and the lanes.
 
 ==================  ================  ================================================================================================================
 unit                module            function
@@ -315,16 +315,17 @@ which eight lanes would bring the design nearer its planned 172,000 cells, so
 plan. The lane is bigger than its 26,000-cell estimate mainly because its two
 eight-block windows (2,560 flip-flops) and the filter pipes' line registers
 are kept flat for timing. The RTL works at 8 lanes as well (the top's own
-simulation ran at both counts), but the floorplan below is for six.
+simulation ran at both counts), but the floorplan below is for six. The
+eight-lane derivative has its own, in `Eight-lane derivative`_.
 
-The project's targets script holds the requirements' total of about 172,000
-cells: it passes when the lane count built is nearer that total than the
-other accepted count. The synthesis of the frozen RTL gives 29,176 cells a
-lane and 16,713 at the top, 191,769 cells with six lanes against 250,121 with
-eight. The ``cells`` figure in each level's limits is a different bar: a
-ceiling on that level's synthesis at twice its estimate (52,000 for the lane
-and 32,000 for the top), because synthesis settings alone move the count by
-half.
+For the six-lane top the project's targets script holds the requirements'
+total of about 172,000 cells: it passes when the lane count built is nearer
+that total than the other accepted count. The synthesis of the frozen RTL
+gives 29,176 cells a lane and 16,713 at the top, 191,769 cells with six lanes
+against 250,121 with eight. The ``cells`` figure in each level's limits is a
+different bar: a ceiling on that level's synthesis at twice its estimate
+(52,000 for the lane and 32,000 for the six-lane top), because synthesis
+settings alone move the count by half.
 
 Clocks, resets and modes
 ------------------------
@@ -371,14 +372,16 @@ The stream arrives 650 ps into the cycle, so its capture flops sit right
 behind the west pins, and ``rs_ready`` leaves a flop beside its pin. The load
 reaches the lanes through three registers: the receiver's broadcast register
 at the spine's west end, one register for each lane column, and the lane's
-input register, so no hop is longer than about 200 um. The edge commands have
-exactly two registers, the sequencer's and the lane's input register, and the
-top wire between them gets the whole cycle. The lane's bank address register
-follows, so every SRAM address is three cycles from the sequencer.
+input register, so in the six-lane top no hop is longer than about 200 um. The
+edge commands have exactly two registers, the sequencer's and the lane's input
+register, and the top wire between them gets the whole cycle. The lane's bank
+address register follows, so every SRAM address is three cycles from the
+sequencer.
 
 The lane's ports are timed as follows. Every lane input is launched by a top
-register one cycle earlier, and the longest hop, from the sequencer at the
-spine's centre to the far end of an outer lane column, is about 260 um:
+register one cycle earlier, and the longest hop of the six-lane top, from the
+sequencer at the spine's centre to the far end of an outer lane column, is
+about 260 um:
 
 ====================================================  =========
 item                                                  ps
@@ -390,10 +393,10 @@ input arrival at the lane pin                         550
 ====================================================  =========
 
 This leaves the lane 420 ps, less setup, from its pin to its input register.
-Every lane output leaves a flop. Winner selection at the spine's east end is
-up to about 400 um from an outer lane's pins, so the lane gets 300 ps for its
-clock to output and pin buffer (output delay 700 ps), and the top keeps 670 ps
-for the wire. Minimum delays are 0 on both sides.
+Every lane output leaves a flop. In the six-lane top winner selection at the
+spine's east end is up to about 400 um from an outer lane's pins, so the lane
+gets 300 ps for its clock to output and pin buffer (output delay 700 ps), and
+the top keeps 670 ps for the wire. Minimum delays are 0 on both sides.
 
 Inside a lane the 218 ps SRAM read goes into the window registers through one
 AND-OR select of bank and orientation. The filter pipe has four stages: the
@@ -415,10 +418,10 @@ W = H + 12.67 um. With that area this is 160.4 x 147.7 um. Rounded up to
 whole sites and an even number of rows, the lane is 160.596 x 147.960 um
 (23,762 um2), and the routed lane's cells, taps and macros fill 52.9% of it.
 
-The top is the smallest 3:2 rectangle on the site grid that holds the lane
-array, 510.3 x 340.2 um. The lanes stand in three columns and two rows with
-11.96 um channels (the column pitch is rounded down to the M5 track) and a
-40 um spine between the rows. The north row is mirrored, so every lane's pin
+The six-lane top is the smallest 3:2 rectangle on the site grid that holds the
+lane array, 510.3 x 340.2 um. The lanes stand in three columns and two rows
+with 11.96 um channels (the column pitch is rounded down to the M5 track) and
+a 40 um spine between the rows. The north row is mirrored, so every lane's pin
 edge faces the spine. Lane i stands in column i / 2, beside the receiver's
 column register that feeds it. Standard cells of the top stand only in the
 spine.
@@ -427,11 +430,11 @@ spine.
 level      outline (um)            area (um2)   utilization
 =========  ======================  ===========  ==========================================
 lane       160.596 x 147.960       23,762       52.9% (cells, taps and macros, routed)
-top        510.3 x 340.2 (3:2)     173,604      lanes, 11.96 um channels and the 40 um spine
+top        510.3 x 340.2 (3:2)     173,604      six lanes, 11.96 um channels and the 40 um spine
 =========  ======================  ===========  ==========================================
 
 These are the goals on ``die_area_um2`` in the limits (23,250 to 24,200 um2
-for the lane, at most 186,000 um2 for the top).
+for the lane, at most 186,000 um2 for the six-lane top).
 
 ==========================  ========================================================
 item                        place
@@ -494,12 +497,12 @@ Power grid
 Lanes route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry only
 power. A lane's grid is M1 and M2 rails with M5 and M6 straps, and its supply
 pins are on M6. The top adds M5 and M6 straps in the spine, M7 straps over
-everything, and an M8 and M9 mesh of 1.6 um strap pairs every 5.4 um, fed at
-54 bump sites on M9 at a 54 um pitch, VDD and VSS in a checkerboard. The
-integration notes list the bump sites. The 3% static drop is shared as 1% in
-the lane and 2% at the top, with each macro counted at its stated power
-(4 mW for a 256x128, 1.5 mW for a 256x32 and 2 mW for a 128x64 macro) and
-each lane at the power of its own sign-off run (about 53 mW, SRAMs
+everything, and an M8 and M9 mesh of 1.6 um strap pairs every 5.4 um, fed in
+the six-lane top at 54 bump sites on M9 at a 54 um pitch, VDD and VSS in a
+checkerboard. The integration notes list the bump sites. The 3% static drop is
+shared as 1% in the lane and 2% at the top, with each macro counted at its
+stated power (4 mW for a 256x128, 1.5 mW for a 256x32 and 2 mW for a 128x64
+macro) and each lane at the power of its own sign-off run (about 53 mW, SRAMs
 included), which the top's sign-off takes from the lane's report.
 
 The mesh was first one pair for every 54 um bump pitch. With the lanes'
@@ -575,3 +578,160 @@ top, whose worst paths are the stream inputs with their short wires; they
 lost 2.6 ps on the raised capacitance. The ECO's layouts are those of the
 frozen design, and each level has its own sign-off configuration on the
 raised extraction.
+
+Eight-lane derivative
+---------------------
+
+``lfs_top8`` searches eight candidate level sets a superblock in eight lanes,
+for encoder cores that can spend the area on a wider search. It holds
+``lfs_top`` with ``NUM_LANES`` = 8 as its instance ``u_top`` and adds no logic
+of its own (commit 516861f), so the released RTL and the six-lane build stay
+as they are. The filter rules, the lane and its schedule are those of the
+sections above. The netlist, the LEF macro, the Liberty cell and the hand-off
+views all carry the name ``lfs_top8``, so that one chip can hold both tops.
+
+What changes with eight lanes is small:
+
+* Every delta set of the mode-info header is used. The header carries eight
+  candidates and the six-lane top ignores candidates 6 and 7. The winner
+  fields of the result are four bits wide and carry candidates 0 to 7.
+* The ID register reads ``0x4C465308``, with the lane count in its low byte
+  (``0x4C465306`` in the six-lane top).
+* Scan has 18 chains. Chains 2k and 2k + 1 are in lane k (chains 0 to 15),
+  chain 16 is the top's core domain and chain 17 the APB domain, which takes
+  the APB budgets.
+* Winner selection scans one candidate every two cycles, so the result phase
+  is four cycles longer than with six lanes.
+
+Flattened instance names start with ``u_top.``. The lanes are
+``u_top.u_lane0`` to ``u_top.u_lane5``, then ``u_top.g_lane6.u_lane6`` and
+``u_top.g_lane7.u_lane7``, because the last two stand in generate blocks of
+``lfs_top``. The testbench runs on ``lfs_top8`` with the lane count taken from
+its design file, and its cases include superblocks in which candidates 6 and
+7 win each plane (design review R20).
+
+Size
+~~~~
+
+The top synthesizes to 18,912 cells with its two mode-info macros (the
+derivative's first layout). Its limits set the ceiling at 38,000 cells, twice
+the estimate of about 19,000 for the six-lane top with winner selection,
+levels and broadcast for two more lanes. Eight lanes of about 29,200 cells
+bring the derivative to about 252,000 cells and 66 SRAM macros (eight in each
+lane and two at the top). That is its planned size, set by its lane count,
+and the targets script checks it against 252,000 the same way it checks the
+six-lane top against 172,000.
+
+Outline
+~~~~~~~
+
+The derivative keeps every target of the six-lane top: a 3:2 die, channels of
+at most 12 um and 2 um at the die edges, around the unchanged 160.596 x
+147.960 um lane. With two rows of four lanes, the four columns set the width:
+
+.. code-block:: text
+
+   W = 4 x 160.596 + 3 x 12 + 2 x 2 = 682.384 um
+
+The site grid gives exactly 3:2 in steps of 15 sites by 2 rows (0.81 x
+0.54 um), so W is rounded up to 682.830 um and the height is 455.220 um
+(310,838 um2, under the 315,000 um2 of the goal on ``die_area_um2`` in the
+derivative's limits). The two lane rows and their edge margins take 299.920 um
+of the height, and the spine between the rows takes the 155.300 um that is
+left. The column pitch is rounded down to the M5 track as in the six-lane top,
+172.560 um, which leaves channels of 11.964 um.
+
+==========================  =========================================================================
+item                        place
+==========================  =========================================================================
+lanes, south row            ``u_lane0``, ``u_lane2``, ``u_lane4``, ``g_lane6.u_lane6`` at x = 2.304, 174.864, 347.424, 519.984 um, y = 2.000 um
+lanes, north row (MX)       ``u_lane1``, ``u_lane3``, ``u_lane5``, ``g_lane7.u_lane7`` at the same x, y = 305.260 um
+spine                       y = 149.960 to 305.260 um
+mode-info macros            back to back at the die's centre (x = 341.4 um), pins facing outward
+==========================  =========================================================================
+
+Lane i stands in column i / 2, counted from the west, even lanes in the south
+row. The north row is mirrored, so every lane's pin edge faces the spine.
+
+Spine
+~~~~~
+
+The spine is about 106,000 um2, five times the six-lane top's 20,400 um2, for a
+top only about 13% larger. The 3:2 die sets its height, not the logic. The
+top's logic is placed in it along the data flow from west to east. The
+positions below are the flop means of the derivative's first layout.
+
+=================================================  ===================================================  ==================
+unit                                               place                                                x (um)
+=================================================  ===================================================  ==================
+stream capture register                            12 um band at the spine's west end, behind the       about 9
+                                                   stream pins, held by a fence as in the six-lane top
+broadcast register                                 behind the capture register                          about 109
+column registers                                   one register bank for each lane column               about 110, 223,
+                                                                                                        396 and 455
+sequencer, mode-info receiver and edge decision    around the mode-info macros at the centre            305 to 345
+                                                                                                        (sequencer)
+winner selection                                   east of the centre, toward the result pins           360 to 465
+APB registers                                      south side of the centre, at the spine's south edge  about 338
+=================================================  ===================================================  ==================
+
+The load passes the same three registers on its way to every lane: the
+broadcast register, its column's register and the lane's input register.
+Every column has the same stages, so all eight lanes write a beat in the same
+cycle, as the lockstep schedule needs. The hops are longer than the six-lane
+top's 200 um. In the first layout the fourth column's register stands about
+350 um east of the broadcast register, and west of its own column
+(x = 520 to 681 um).
+
+The edge commands keep their two registers, the sequencer's at the spine's
+centre and the lane's input register, and the top wire between them still
+gets the whole cycle. The farthest lane is about 300 um away, along the spine
+and up to the lane's pin edge, against 260 um in the six-lane top. At the
+timing plan's rate for buffered wire on M4 and M5 (390 ps for 260 um) that is
+about 450 ps, so a command reaches the lane's pin at about 510 ps, 40 ps
+ahead of the lane's 550 ps where the six-lane plan keeps 100 ps. This is an
+estimate, and the derivative's sign-off timing judges the path itself.
+
+Mode info comes down the middle channel, which stands at the die's centre, to
+the macros there, and the APB pins with the APB chain come up the same channel
+on the south edge. Chains 0 to 7 go up the first channel with ``scan_en``,
+``test_mode`` and the core chain 16, and chains 8 to 15 up the last, so each
+lane's chains stay beside it. With every chain in the middle channel, those of
+the outer columns ran about 400 um each way and missed their budgets by 15 to
+37 ps at placement (the derivative's first layout). The integration notes list
+the pins.
+
+Power
+~~~~~
+
+The grid is the six-lane top's, drawn over the larger die. M1 and M2 rails and
+M5 and M6 straps cover the spine, M7 straps of 0.544 um in pairs every 5.4 um
+run over the lanes and the spine, and the M8 and M9 mesh has 1.6 um straps in
+pairs every 5.4 um. The mesh is fed at 96 bump sites on M9, 12 columns by 8
+rows at a 54 um pitch, centred on the die, with VDD and VSS in a checkerboard
+and each site on its own net's M9 strap. The power-grid stage writes the list
+of sites, and sign-off takes it as the power sources.
+
+The drop is shared as in the six-lane top, 1% in the lane and 2% at the top,
+at most 3% per rail summed. The top's check counts each lane at the power of
+its own sign-off run (about 53 mW) and each 128x64 macro at 2 mW. Eight lanes
+draw about 424 mW over 96 sites, about 4.4 mW of lane power a site against
+5.9 mW in the six-lane top.
+
+Kit and sign-off
+~~~~~~~~~~~~~~~~
+
+The derivative is built on the updated kit from its first synthesis, not by
+an ECO. Synthesis and repair are never offered a banned cell, and placement,
+the clock tree, repair and extraction use the raised M2 to M5 capacitance of
+the kit-update script's copy of the platform. Its lanes are the released lane
+after the kit-update ECO, unchanged: its GDS, its abstract for the top and its
+timing views on the raised capacitance.
+
+The derivative therefore has no ECO configuration. Its sign-off configuration
+times SS, TT and FF on the updated extraction rules, reads the top's
+constraints in the ``func`` and ``shift`` modes, and adds port budgets for 18
+chains, with chain 17 on the APB budgets. It takes the 96 bump sites as power
+sources and the lane's figures from the lane's ECO sign-off run. The top's
+constraints serve both tops unchanged, because they count the chains from the
+ports and give the last one the APB budgets.
