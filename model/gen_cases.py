@@ -2,6 +2,7 @@
 """Writes the test cases in tests/cases/ and their expected results, from fixed seeds."""
 
 import argparse
+import dataclasses
 import math
 import os
 import random
@@ -95,6 +96,18 @@ def uniform_layout(block_size, tx, chroma_tx, skip, inter):
     for y in range(0, 16, units):
         for x in range(0, 16, units):
             blocks.append(Block(x, y, units, units, tx, tx, chroma_tx, chroma_tx, skip, inter))
+    return blocks
+
+
+def mixed_layout():
+    """Quadrants of 16x16, 8x8, 32x32 and 4x4 blocks, each with transforms of its own size."""
+    blocks = []
+    for size, x0, y0 in ((16, 0, 0), (8, 8, 0), (32, 0, 8), (4, 8, 8)):
+        units = size // 4
+        chroma = max(4, size // 2)
+        for y in range(y0, y0 + 8, units):
+            for x in range(x0, x0 + 8, units):
+                blocks.append(Block(x, y, units, units, size, size, chroma, chroma))
     return blocks
 
 
@@ -278,6 +291,9 @@ class Spec:
     scrambled: bool = False
     boundary: int = None
     left_previous: int = 0
+    wide_boundary: bool = False
+    far: bool = False
+    turns: int = 1
 
 
 def deblock_above(recon_planes, records, levels, sharpness):
@@ -352,8 +368,41 @@ def build_superblock(rng, spec, tag):
                 recon[plane].set(y, x, filtered[plane].get(size + y, x))
     poison_unused(rng, header, recon, source)
     if spec.boundary is not None:
-        paint_boundary(rng, header, recon, source, spec.boundary)
+        paint_boundary(rng, header, recon, source, spec.boundary, spec.wide_boundary)
+    if spec.far:
+        paint_far(rng, recon, source)
     return header, records, recon, source
+
+
+def paint_far(rng, recon, source):
+    """Source near black or white in 8x8 tiles and the reconstruction at the other end.
+
+    Every sample then differs from its source by at least 1,007, so the sums
+    come within a few percent of their largest values and reach the top bit of
+    each field (bit 32 of luma, bit 30 of Cb and Cr).
+    """
+    for plane in (model.LUMA, model.CB, model.CR):
+        size = 32 if plane else 64
+        margin = 4 if plane else 8
+        bright = {}
+        for y in range(-margin, size):
+            for x in range(-margin, size):
+                if y < 0 and x < 0:
+                    continue
+                tile = (y // 8, x // 8)
+                if tile not in bright:
+                    bright[tile] = rng.random() < 0.5
+                value = rng.randint(0, 8)
+                if bright[tile]:
+                    value = model.SAMPLE_MAX - value
+                source[plane].set(y, x, value)
+                recon[plane].set(y, x, model.SAMPLE_MAX - value)
+
+
+def turned(header, turn, lanes):
+    """The header with every lane's deltas moved on by turn lanes, lane c taking those of c - turn."""
+    deltas = [header.deltas[(c - turn) % lanes] for c in range(lanes)] + header.deltas[lanes:]
+    return dataclasses.replace(header, deltas=deltas, tag=(header.tag + turn) & 0xFFFF)
 
 
 def boundary_lines(blim, lim, thr):
@@ -367,7 +416,7 @@ def boundary_lines(blim, lim, thr):
     return found
 
 
-def paint_boundary(rng, header, recon, source, candidate):
+def paint_boundary(rng, header, recon, source, candidate, wide=False):
     """Luma lines on vertical edges at the chosen candidate's blimit, and blocks far from the source.
 
     The superblock is flat, recon equal to source, and only luma vertical
@@ -377,11 +426,21 @@ def paint_boundary(rng, header, recon, source, candidate):
     the candidate with the lowest level wins luma by the lines it leaves
     alone. One block of each plane then differs from its source by 512 or
     more, in a place that no filter changes.
+
+    Wide lines may also have high edge variance, and the lines above lie 1 to
+    11 over the BLIM, so that p1 - q1 and p0 - q0 take many values on both
+    sides of it. The edge variance threshold must then be the same for every
+    candidate (all levels from 16 to 31), so that a filtered line still adds
+    the same error in each.
     """
     levels = model.candidate_levels(header, candidate)
     lim, blim, thr = model.thresholds(levels.own[0], header.sharpness)
-    exact = boundary_lines(blim, lim, thr)
-    above = [(d, e1, e2) for d, e1, e2 in boundary_lines(blim + 4 * rng.randint(2, 6), lim, thr)]
+    if wide:
+        exact = boundary_lines(blim, lim, lim)
+        above = [line for over in range(1, 12) for line in boundary_lines(blim + over, lim, lim)]
+    else:
+        exact = boundary_lines(blim, lim, thr)
+        above = [(d, e1, e2) for d, e1, e2 in boundary_lines(blim + 4 * rng.randint(2, 6), lim, thr)]
     base = recon[model.LUMA].get(0, 0)
     for i in range(14):
         for j in range(2, 16, 2):
@@ -435,14 +494,14 @@ def random_levels(rng, low=4, high=40):
     return tuple(rng.randint(low, high) for _ in range(4))
 
 
-def random_deltas(rng, spread=16):
+def random_deltas(rng, spread=16, lanes=model.NUM_LANES):
     deltas = [(0, 0, 0, 0)]
-    for _ in range(model.NUM_LANES - 1):
+    for _ in range(lanes - 1):
         deltas.append(tuple(rng.randint(-spread, spread + 8) for _ in range(4)))
     return deltas
 
 
-def case_lengths(rng):
+def case_lengths(rng, lanes=model.NUM_LANES):
     specs = []
     settings = (
         (5, (10, 12, 8, 9), Artefacts(), 0),
@@ -450,12 +509,14 @@ def case_lengths(rng):
         (7, (12, 14, 10, 11), Artefacts(), 0),
         (0, (50, 46, 40, 42), Artefacts(amplitudes=(6, 40, 90, 140, 200), weights=(1, 2, 2, 2, 1)), 2),
     )
-    wide = [(0, 0, 0, 0), (-8, -8, -6, -6), (9, 8, 6, 7), (-14, 5, -4, 11), (14, -6, 12, -3), (13, 17, 23, 21)]
+    wide = [(0, 0, 0, 0), (-8, -8, -6, -6), (9, 8, 6, 7), (-14, 5, -4, 11), (14, -6, 12, -3), (13, 17, 23, 21),
+            (-3, 11, -9, 4), (6, -12, 16, -8)]
 
     # levels below 16 with sharpness 5, where the sharpness shift decides the limit
-    narrow = [(0, 0, 0, 0), (-4, -4, -3, -3), (3, 3, 2, 2), (-6, 2, -2, 5), (5, -3, 4, -1), (-2, 1, 6, 4)]
+    narrow = [(0, 0, 0, 0), (-4, -4, -3, -3), (3, 3, 2, 2), (-6, 2, -2, 5), (5, -3, 4, -1), (-2, 1, 6, 4),
+              (1, -2, -1, 3), (-5, 4, 1, -4)]
     for sharpness, base, artefacts, stripes in settings:
-        deltas = narrow if sharpness == 5 else wide
+        deltas = (narrow if sharpness == 5 else wide)[:lanes]
         specs.append(Spec(
             base=base, deltas=deltas, sharpness=sharpness,
             left_levels=random_levels(rng), above_levels=random_levels(rng),
@@ -564,10 +625,10 @@ def case_row(rng):
     ]
 
 
-def case_borders(rng):
+def case_borders(rng, lanes=model.NUM_LANES):
     def spec(**flags):
         return Spec(
-            base=random_levels(rng, 16, 40), deltas=random_deltas(rng),
+            base=random_levels(rng, 16, 40), deltas=random_deltas(rng, lanes=lanes),
             left_levels=random_levels(rng, 8, 30), above_levels=random_levels(rng, 8, 30),
             sharpness=rng.randint(0, 7), blocks=random_layout(rng, skip_rate=0.15), **flags,
         )
@@ -580,10 +641,10 @@ def case_borders(rng):
     ]
 
 
-def case_blocks(rng):
+def case_blocks(rng, lanes=model.NUM_LANES):
     def spec(blocks, base):
         return Spec(
-            base=base, deltas=random_deltas(rng, 20),
+            base=base, deltas=random_deltas(rng, 20, lanes),
             left_levels=random_levels(rng, 8, 30), above_levels=random_levels(rng, 8, 30),
             sharpness=rng.randint(0, 4), blocks=blocks,
         )
@@ -598,11 +659,11 @@ def case_blocks(rng):
     ]
 
 
-def case_random(rng):
+def case_random(rng, lanes=model.NUM_LANES):
     specs = []
     for _ in range(4):
         specs.append(Spec(
-            base=random_levels(rng, 2, 56), deltas=random_deltas(rng, 24),
+            base=random_levels(rng, 2, 56), deltas=random_deltas(rng, 24, lanes),
             left_levels=random_levels(rng, 0, 63), above_levels=random_levels(rng, 0, 63),
             sharpness=rng.randint(0, 7),
             blocks=random_layout(
@@ -615,11 +676,11 @@ def case_random(rng):
     return specs
 
 
-def case_workload(rng):
+def case_workload(rng, lanes=model.NUM_LANES):
     specs = []
     for _ in range(8):
         specs.append(Spec(
-            base=random_levels(rng, 8, 40), deltas=random_deltas(rng, 12),
+            base=random_levels(rng, 8, 40), deltas=random_deltas(rng, 12, lanes),
             left_levels=random_levels(rng, 6, 44), above_levels=random_levels(rng, 6, 44),
             sharpness=rng.choice((0, 0, 1, 2, 4)),
             blocks=random_layout(rng, split_weight=rng.uniform(1, 3)),
@@ -628,21 +689,113 @@ def case_workload(rng):
     return specs
 
 
+# Eight lanes
+# The eight-lane levels and row cases are the six-lane ones from the same seeds,
+# so their pictures and their six level sets are the same. Each lane takes its
+# luma, Cb and Cr deltas from one of the six candidates, as listed below for
+# each superblock. A plane's sums depend only on that plane's levels, so every
+# lane repeats the sums of its source candidate, and bit 38 passes on the same
+# levels from superblock to superblock. The lists place the least sums so that
+# lanes 6 and 7 win every plane, tie with each other, and tie with a lower lane.
+
+LEVELS_SOURCES = [
+    # luma                      Cb                          Cr
+    ([0, 2, 5, 3, 4, 0, 1, 1], [0, 1, 2, 4, 5, 0, 1, 3], [0, 4, 2, 3, 1, 5, 0, 4]),
+    ([0, 1, 3, 4, 5, 0, 1, 2], [0, 1, 2, 3, 4, 5, 2, 3], [0, 1, 2, 3, 5, 0, 4, 4]),
+    ([1, 2, 3, 4, 5, 0, 1, 0], [0, 1, 2, 4, 5, 0, 3, 3], [0, 1, 2, 3, 4, 5, 0, 1]),
+    ([0, 1, 2, 3, 4, 5, 1, 2], [0, 1, 2, 3, 4, 5, 1, 2], [0, 1, 2, 3, 4, 5, 1, 2]),
+    ([0, 1, 2, 4, 5, 0, 3, 1], [0, 1, 2, 3, 4, 5, 1, 2], [0, 1, 2, 3, 4, 5, 1, 2]),
+]
+
+ROW_SOURCES = [
+    ([0, 1, 3, 4, 5, 0, 2, 1], [0, 4, 1, 3, 5, 0, 2, 4], [0, 3, 4, 5, 0, 5, 2, 1]),
+    ([0, 1, 2, 4, 5, 0, 3, 3], [0, 1, 2, 5, 0, 1, 3, 4], [0, 5, 1, 2, 4, 0, 3, 5]),
+    ([0, 2, 3, 4, 5, 1, 0, 1], [0, 1, 2, 3, 4, 0, 1, 5], [0, 1, 3, 4, 5, 0, 2, 2]),
+    ([0, 1, 2, 3, 5, 0, 1, 4], [0, 1, 2, 3, 4, 5, 0, 1], [0, 1, 2, 3, 4, 0, 5, 1]),
+    ([0, 1, 2, 3, 4, 0, 5, 5], [0, 2, 3, 4, 5, 0, 2, 1], [0, 1, 2, 3, 4, 5, 0, 1]),
+    ([1, 2, 3, 4, 5, 1, 0, 0], [0, 1, 3, 4, 5, 0, 1, 2], [0, 1, 2, 3, 5, 0, 4, 4]),
+]
+
+
+def spread_candidates(specs, sources):
+    for spec, (luma, cb, cr) in zip(specs, sources, strict=True):
+        old = spec.deltas
+        spec.deltas = [(old[y][0], old[y][1], old[b][2], old[r][3]) for y, b, r in zip(luma, cb, cr, strict=True)]
+        if spec.boundary is not None:
+            spec.boundary = luma.index(spec.boundary)
+    return specs
+
+
+def case_top8_levels(rng):
+    specs = spread_candidates(case_levels(rng), LEVELS_SOURCES)
+
+    # the blimit superblock again with wide lines, once for every lane
+    specs.append(dataclasses.replace(specs[4], wide_boundary=True, turns=8))
+    return specs
+
+
+def case_top8_lengths(rng):
+    specs = case_lengths(rng, lanes=8)
+    deltas = [(0, 0, 0, 0), (-10, -8, -8, -9), (8, 9, 6, 7), (-18, -16, -14, -15),
+              (16, 18, 13, 12), (-4, -3, -3, -4), (4, 4, 3, 4), (24, 26, 20, 22)]
+
+    # sums near the top of their fields
+    specs.append(Spec(
+        base=(30, 28, 24, 26), deltas=deltas, left_levels=(20, 18, 16, 22), above_levels=(24, 20, 18, 14),
+        sharpness=0, far=True,
+    ))
+
+    # One picture with its level sets moved through the eight lanes. Its best
+    # levels are about 40 in luma and above 47 in chroma, and one set each is
+    # there (sets 0, 1 and 2), so every lane wins every plane once.
+    turning = [(6, 6, -6, -4), (-10, -10, 26, -10), (-18, -18, 14, 22), (14, 14, 7, 8),
+               (-22, -22, 0, 0), (-26, -26, -10, -7), (22, 22, -16, -14), (28, 28, -22, -22)]
+    specs.append(Spec(
+        base=(34, 34, 26, 28), deltas=turning, left_levels=(22, 26, 14, 30), above_levels=(18, 24, 20, 16),
+        sharpness=0, blocks=mixed_layout(), smooth=0.6, edges=3, textures=2,
+        artefacts=Artefacts(amplitudes=(12, 30, 60, 90), weights=(1, 2, 2, 1)), turns=8,
+    ))
+    return specs
+
+
+def case_top8_row(rng):
+    return spread_candidates(case_row(rng), ROW_SOURCES)
+
+
+def eight_lanes(make):
+    return lambda rng: make(rng, lanes=8)
+
+
+# name, spec maker, seed, lanes
 CASES = (
-    ("lengths", case_lengths, 101),
-    ("levels", case_levels, 202),
-    ("borders", case_borders, 303),
-    ("blocks", case_blocks, 404),
-    ("random", case_random, 505),
-    ("workload", case_workload, 606),
-    ("row", case_row, 707),
+    ("lengths", case_lengths, 101, 6),
+    ("levels", case_levels, 202, 6),
+    ("borders", case_borders, 303, 6),
+    ("blocks", case_blocks, 404, 6),
+    ("random", case_random, 505, 6),
+    ("workload", case_workload, 606, 6),
+    ("row", case_row, 707, 6),
+    ("top8_lengths", case_top8_lengths, 1101, 8),
+    ("top8_levels", case_top8_levels, 202, 8),
+    ("top8_borders", eight_lanes(case_borders), 1303, 8),
+    ("top8_blocks", eight_lanes(case_blocks), 1404, 8),
+    ("top8_random", eight_lanes(case_random), 1505, 8),
+    ("top8_workload", eight_lanes(case_workload), 1606, 8),
+    ("top8_row", case_top8_row, 707, 8),
 )
 
-# winners the levels case is built for, one tuple (luma, Cb, Cr) a superblock
-LEVELS_WINNERS = [(1, 3, 4), (2, 0, 4), (0, 3, 0), (0, 0, 0), (3, 0, 0)]
+# winners the levels cases are built for, one tuple (luma, Cb, Cr) a superblock
+LEVELS_WINNERS = {
+    "levels": [(1, 3, 4), (2, 0, 4), (0, 3, 0), (0, 0, 0), (3, 0, 0)],
+    "top8_levels": [(6, 7, 1), (7, 0, 6), (5, 6, 0), (0, 0, 0), (6, 0, 0)]
+    + [((6 + turn) % 8, 0, 0) for turn in range(8)],
+}
 
-# winners the row case is built for
-ROW_WINNERS = [(2, 4, 1), (3, 4, 5), (1, 5, 2), (4, 0, 5), (5, 1, 0), (0, 2, 4)]
+# winners the row cases are built for
+ROW_WINNERS = {
+    "row": [(2, 4, 1), (3, 4, 5), (1, 5, 2), (4, 0, 5), (5, 1, 0), (0, 2, 4)],
+    "top8_row": [(6, 1, 7), (6, 7, 1), (5, 7, 6), (7, 0, 6), (6, 7, 0), (6, 7, 6)],
+}
 
 
 def unclipped_level(header, candidate, index):
@@ -672,37 +825,108 @@ ROW_WRONG_RULES = {
         lambda done: (model.previous_levels(done[-1])[1],) + model.previous_levels(done[-1])[1:] if done else None,
     "levels of the result before the last":
         lambda done: model.previous_levels(done[-2]) if len(done) > 1 else None,
+    "winners read without index bit 2":
+        lambda done: some_candidate_levels(done[-1], [w & 3 for w in done[-1].winners], model.applied_level)
+        if done else None,
 }
 
 
-def replay_row(inputs, rule):
+def replay_row(inputs, rule, lanes):
     results = []
     for header, records, recon, source in inputs:
         applied = model.with_previous(header, rule(results))
-        results.append(model.run_parsed(applied, records, recon, source))
+        results.append(model.run_parsed(applied, records, recon, source, lanes))
     return results
 
 
-def row_failures(inputs, results):
+def row_failures(name, inputs, results, lanes):
     failures = []
     chosen = [result.winners for result in results]
-    if chosen != ROW_WINNERS:
-        failures.append(f"row: winners {chosen}, set up for {ROW_WINNERS}")
-    for name, rule in ROW_WRONG_RULES.items():
-        wrong = replay_row(inputs, rule)
+    if chosen != ROW_WINNERS[name]:
+        failures.append(f"{name}: winners {chosen}, set up for {ROW_WINNERS[name]}")
+    for rule_name, rule in ROW_WRONG_RULES.items():
+        wrong = replay_row(inputs, rule, lanes)
         differing = [n for n, result in enumerate(wrong) if result.beats != results[n].beats]
-        print(f"  left levels with {name}: superblocks {differing} differ")
+        print(f"  left levels with {rule_name}: superblocks {differing} differ")
         alike = [n for n in range(1, len(results)) if n not in differing]
-        if name == "bit 38 ignored" and alike:
-            failures.append(f"row: beat 1 gives the right results in superblocks {alike}")
+        if rule_name == "bit 38 ignored" and alike:
+            failures.append(f"{name}: beat 1 gives the right results in superblocks {alike}")
         if not differing:
-            failures.append(f"row: left levels with {name} give the same results")
+            failures.append(f"{name}: left levels with {rule_name} give the same results")
 
     # a second pass after the row without a reset in between
     header, records, recon, source = inputs[0]
-    again = model.run_parsed(model.with_previous(header, model.previous_levels(results[-1])), records, recon, source)
+    again = model.run_parsed(
+        model.with_previous(header, model.previous_levels(results[-1])), records, recon, source, lanes)
     if again.beats == results[0].beats:
-        failures.append("row: the first superblock gives the same result with the last one's levels")
+        failures.append(f"{name}: the first superblock gives the same result with the last one's levels")
+    return failures
+
+
+def levels_failures(name, results):
+    failures = []
+    chosen = [result.winners for result in results]
+    if chosen != LEVELS_WINNERS[name]:
+        failures.append(f"{name}: winners {chosen}, set up for {LEVELS_WINNERS[name]}")
+    if len({tuple(sums) for sums in results[3].sums}) != 1:
+        failures.append(f"{name}: the luma-off superblock's sums differ between candidates")
+    for n in range(4, len(results)):
+        boundary = results[n].sums
+        chosen = LEVELS_WINNERS[name][n][0]
+        if not all(boundary[chosen][0] < sums[0] for c, sums in enumerate(boundary) if c != chosen):
+            failures.append(f"{name}: candidate {chosen} does not win luma alone in boundary superblock {n}")
+    return failures
+
+
+def turn_failures(name, results, groups, lanes):
+    """A picture sent once for every lane must be won by every lane in each plane it filters."""
+    failures = []
+    for group in groups:
+        for plane in (model.LUMA, model.CB, model.CR):
+            if len({sums[plane] for sums in results[group[0]].sums}) == 1:
+                continue
+            won = sorted({results[n].winners[plane] for n in group})
+            if won != list(range(lanes)):
+                failures.append(f"{name} superblocks {group[0]} to {group[-1]}: "
+                                f"{model.PLANE_NAMES[plane]} won by lanes {won} only")
+    return failures
+
+
+def tie_failures(name, results):
+    """Every winner must be the lowest candidate with the least sum of its plane."""
+    failures = []
+    for n, result in enumerate(results):
+        for plane in (model.LUMA, model.CB, model.CR):
+            column = [sums[plane] for sums in result.sums]
+            first = column.index(min(column))
+            if result.winners[plane] != first:
+                failures.append(f"{name} superblock {n}: {model.PLANE_NAMES[plane]} winner "
+                                f"{result.winners[plane]}, the least sum first at candidate {first}")
+    return failures
+
+
+def new_lane_failures(results_by_case):
+    """Lanes 6 and 7 must win every plane, tie with each other and tie with a lower lane.
+
+    A tie of the two goes to 6, and a tie with a lower lane to that one. A tie
+    with a lower lane counts only in a plane whose sums are not all equal.
+    """
+    seen = set()
+    for name, results in results_by_case.items():
+        for result in results:
+            for plane in (model.LUMA, model.CB, model.CR):
+                column = [sums[plane] for sums in result.sums]
+                tied = [c for c, value in enumerate(column) if value == min(column)]
+                seen.add((plane, f"won by {result.winners[plane]}"))
+                if tied == [6, 7]:
+                    seen.add((plane, "with a tie of 6 and 7"))
+                if tied[0] < 6 and tied[-1] >= 6 and len(tied) < len(column):
+                    seen.add((plane, "with a tie of a lower lane and 6 or 7"))
+    failures = []
+    for plane in (model.LUMA, model.CB, model.CR):
+        for wanted in ("won by 6", "won by 7", "with a tie of 6 and 7", "with a tie of a lower lane and 6 or 7"):
+            if (plane, wanted) not in seen:
+                failures.append(f"eight-lane cases: no {model.PLANE_NAMES[plane]} superblock {wanted}")
     return failures
 
 
@@ -726,13 +950,13 @@ def missing_decisions(statistics):
     return missing
 
 
-def ignored_bits():
+def ignored_bits(lanes=model.NUM_LANES):
     """Masks of the mode-info bits that the interface ignores, for header beats 0 to 5 and records."""
     level_spare = sum(0xC0 << (8 * n) for n in range(8))
     beat0 = (level_spare & 0xFFFFFFFF) | 1 << 35 | 1 << 39
     delta_spare = sum(0x80 << (8 * n) for n in range(8))
     deltas = [delta_spare] * 4
-    if model.NUM_LANES <= 6:
+    if lanes <= 6:
         deltas[3] = (1 << 64) - 1
     words = []
     for word in range(72):
@@ -749,11 +973,11 @@ def ignored_bits():
     return [beat0, level_spare] + deltas + words
 
 
-def scramble(rng, beats):
-    return [beat | (rng.getrandbits(64) & mask) for beat, mask in zip(beats, ignored_bits())]
+def scramble(rng, beats, lanes):
+    return [beat | (rng.getrandbits(64) & mask) for beat, mask in zip(beats, ignored_bits(lanes))]
 
 
-def generate(name, make, seed, folder):
+def generate(name, make, seed, lanes, folder):
     rng = random.Random(seed)
     specs = make(rng)
     rs_beats, mi_beats, res_beats = [], [], []
@@ -764,28 +988,38 @@ def generate(name, make, seed, folder):
 
     # The case is sent in order after a reset, so a superblock with bit 38 set takes
     # its left levels from the one before it, and the first one from its own header.
+    # A spec with several turns is sent that many times, its deltas moved on by
+    # one lane each time, so that every lane meets the same picture with each
+    # level set.
     previous = None
+    groups = []
     for spec in specs:
         tag = rng.getrandbits(16)
-        header, records, recon, source = build_superblock(rng, spec, tag)
-        applied = model.with_previous(header, previous)
-        result = model.run_parsed(applied, records, recon, source, statistics=statistics, reasons=reasons)
-        previous = model.previous_levels(result)
-        rs_beats += model.pack_rs(recon, source)
-        beats = model.pack_header(header) + model.pack_records(records)
-        if spec.scrambled:
-            beats = scramble(rng, beats)
-        mi_beats += beats
-        res_beats += list(result.beats)
-        results.append(result)
-        inputs.append((header, records, recon, source))
+        built, records, recon, source = build_superblock(rng, spec, tag)
+        if spec.turns > 1:
+            groups.append(range(len(results), len(results) + spec.turns))
+        for turn in range(spec.turns):
+            header = turned(built, turn, lanes)
+            applied = model.with_previous(header, previous)
+            result = model.run_parsed(applied, records, recon, source, lanes, statistics, reasons)
+            previous = model.previous_levels(result)
+            rs_beats += model.pack_rs(recon, source)
+            beats = model.pack_header(header) + model.pack_records(records)
+            if spec.scrambled:
+                beats = scramble(rng, beats, lanes)
+            mi_beats += beats
+            res_beats += list(result.beats)
+            results.append(result)
+            inputs.append((header, records, recon, source))
 
     os.makedirs(folder, exist_ok=True)
-    model.write_hex(os.path.join(folder, "count.hex"), [len(specs)], 8, GENERATED)
+    model.write_hex(os.path.join(folder, "count.hex"), [len(results)], 8, GENERATED)
     model.write_hex(os.path.join(folder, "rs.hex"), rs_beats, 80, GENERATED)
     model.write_hex(os.path.join(folder, "mi.hex"), mi_beats, 16, GENERATED)
     model.write_hex(os.path.join(folder, "res.hex"), res_beats, 16, GENERATED)
-    return results, statistics, reasons, inputs
+    if lanes != model.NUM_LANES:
+        model.write_hex(os.path.join(folder, "lanes.hex"), [lanes], 8, GENERATED)
+    return results, statistics, reasons, inputs, groups
 
 
 def main():
@@ -796,15 +1030,16 @@ def main():
 
     failures = []
     everything = model.new_statistics()
-    for name, make, seed in CASES:
+    eight_lane_results = {}
+    for name, make, seed, lanes in CASES:
         if arguments.only and name not in arguments.only:
             continue
         folder = os.path.join(arguments.out, name)
-        results, statistics, reasons, inputs = generate(name, make, seed, folder)
+        results, statistics, reasons, inputs, groups = generate(name, make, seed, lanes, folder)
         for key, value in statistics.items():
             everything[key] = everything.get(key, 0) + value
 
-        print(f"case {name}: {len(results)} superblocks")
+        print(f"case {name}: {len(results)} superblocks, {lanes} lanes")
         for n, result in enumerate(results):
             sums = " ".join(f"{s[0]}/{s[1]}/{s[2]}" for s in result.sums)
             print(f"  superblock {n} tag {result.header.tag:04x} winners {result.winners} sums {sums}")
@@ -816,28 +1051,28 @@ def main():
         winners = {w for result in results for w in result.winners}
         if winners == {0}:
             failures.append(f"{name}: every winner is candidate 0")
-        if name == "levels":
-            chosen = [result.winners for result in results]
-            if chosen != LEVELS_WINNERS:
-                failures.append(f"levels: winners {chosen}, set up for {LEVELS_WINNERS}")
-            if len({tuple(sums) for sums in results[3].sums}) != 1:
-                failures.append("levels: the luma-off superblock's sums differ between candidates")
-            boundary = results[4].sums
-            if not all(boundary[3][0] < sums[0] for n, sums in enumerate(boundary) if n != 3):
-                failures.append("levels: candidate 3 does not win luma alone in the boundary superblock")
-        if name == "row":
-            failures += row_failures(inputs, results)
-        if name == "lengths":
+        if any(len(result.sums) != lanes for result in results):
+            failures.append(f"{name}: a superblock without {lanes} candidates")
+        failures += tie_failures(name, results)
+        failures += turn_failures(name, results, groups, lanes)
+        if name in LEVELS_WINNERS:
+            failures += levels_failures(name, results)
+        if name in ROW_WINNERS:
+            failures += row_failures(name, inputs, results, lanes)
+        if name.endswith("lengths"):
             missing = missing_decisions(statistics)
             if missing:
-                failures.append(f"lengths: decisions not reached: {', '.join(missing)}")
-        if model.check_case(folder) != 0:
+                failures.append(f"{name}: decisions not reached: {', '.join(missing)}")
+        if lanes == 8:
+            eight_lane_results[name] = results
+        if model.read_lanes(folder) != lanes or model.check_case(folder) != 0:
             failures.append(f"{name}: files do not read back to the same results")
 
     if not arguments.only:
         missing = missing_decisions(everything)
         if missing:
             failures.append(f"all cases: decisions not reached: {', '.join(missing)}")
+        failures += new_lane_failures(eight_lane_results)
     for failure in failures:
         print(f"FAIL: {failure}")
     return 1 if failures else 0

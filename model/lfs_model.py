@@ -771,6 +771,17 @@ def write_hex(path, values, digits, comment=None):
             handle.write(f"{value:0{digits}x}\n")
 
 
+def read_lanes(folder):
+    """Lane count of a case: the value in its lanes.hex, or NUM_LANES where it has none."""
+    path = os.path.join(folder, "lanes.hex")
+    if not os.path.exists(path):
+        return NUM_LANES
+    values = read_hex(path, 8)
+    if len(values) != 1 or not 1 <= values[0] <= MAX_CANDIDATES:
+        raise ModelError(f"{path}: expected one lane count from 1 to {MAX_CANDIDATES}, got {values}")
+    return values[0]
+
+
 def read_case(folder):
     with open(os.path.join(folder, "count.hex")) as handle:
         lines = [t.strip() for t in handle if t.strip() and not t.strip().startswith("//")]
@@ -817,8 +828,10 @@ def format_reasons(reasons):
 
 def check_case(folder, verbose=False):
     superblocks, rs, mi, expected = read_case(folder)
+    lanes = read_lanes(folder)
     statistics = new_statistics()
     mismatches = 0
+    print(f"case {folder}: {superblocks} superblocks, {lanes} lanes")
 
     # The superblocks of a case are sent in order after a reset, each one's result
     # being the last before the next.
@@ -827,6 +840,7 @@ def check_case(folder, verbose=False):
         result = run_superblock(
             rs[RS_BEATS * n:RS_BEATS * (n + 1)],
             mi[MI_BEATS * n:MI_BEATS * (n + 1)],
+            num_lanes=lanes,
             statistics=statistics,
             previous=previous,
         )
@@ -848,7 +862,7 @@ def check_case(folder, verbose=False):
 
 def main():
     parser = argparse.ArgumentParser(description="Recompute a case's results and compare with res.hex.")
-    parser.add_argument("case", help="case folder holding count.hex, rs.hex, mi.hex and res.hex")
+    parser.add_argument("case", help="case folder holding count.hex, rs.hex, mi.hex, res.hex and optionally lanes.hex")
     parser.add_argument("-v", "--verbose", action="store_true", help="print every candidate's sums")
     arguments = parser.parse_args()
     try:

@@ -3,6 +3,7 @@
 import os
 import random
 import sys
+import tempfile
 import unittest
 
 sys.dont_write_bytecode = True
@@ -203,6 +204,59 @@ class Fields(unittest.TestCase):
         self.assertEqual(model.word_position(256 + 199), (model.CB, 28, -4))
         self.assertEqual(model.word_position(256 + 200), (model.CB, -4, 0))
         self.assertEqual(model.word_position(256 + 223), (model.CR, -4, 28))
+
+
+class EightLanes(unittest.TestCase):
+    def test_deltas_of_candidates_6_and_7(self):
+        # candidate 6 in the low half of beat 5, candidate 7 in the high half
+        beats = [0, 0, 0, 0, 0, 0x40_3F_01_7F_05_06_07_08] + [0] * 72
+        header = model.parse_header(beats)
+        self.assertEqual(header.deltas[6], (8, 7, 6, 5))
+        self.assertEqual(header.deltas[7], (-1, 1, 63, -64))
+
+    def test_ties_go_to_the_lowest_index(self):
+        sums = [[9, 9, 9]] * 6 + [[5, 9, 4], [5, 3, 4]]
+        self.assertEqual(model.winners_of(sums), (6, 7, 6))
+        sums = [[9, 9, 9], [9, 9, 4], [9, 9, 9], [5, 9, 9], [9, 9, 9], [9, 9, 9], [5, 9, 4], [9, 9, 9]]
+        self.assertEqual(model.winners_of(sums), (3, 0, 1))
+
+    def test_result_beat_of_candidate_7(self):
+        sums = [[10, 10, 10]] * 7 + [[1, 2, 3]]
+        beat0, beat1 = model.result_beats(0xABCD, (7, 7, 7), sums)
+        self.assertEqual(beat0, 0xABCD | 7 << 16 | 7 << 20 | 7 << 24 | 1 << 31)
+        self.assertEqual(beat1, 2 | 3 << 31)
+
+    def test_lane_count_of_a_case(self):
+        with tempfile.TemporaryDirectory() as folder:
+            self.assertEqual(model.read_lanes(folder), 6)
+            model.write_hex(os.path.join(folder, "lanes.hex"), [8], 8, "test")
+            self.assertEqual(model.read_lanes(folder), 8)
+            model.write_hex(os.path.join(folder, "lanes.hex"), [9], 8)
+            with self.assertRaises(model.ModelError):
+                model.read_lanes(folder)
+
+    def test_every_lane_is_run(self):
+        rng = random.Random(3)
+        header = model.Header(
+            base=(30, 30, 20, 20), sharpness=0, left_border=1, top_border=1,
+            valid_columns=16, valid_rows=16, tag=0,
+            left_levels=(0, 0, 0, 0), above_levels=(0, 0, 0, 0),
+            deltas=[(0, 0, 0, 0)] * 7 + [(-30, -30, -20, -20)],
+        )
+        records = [model.Record(4, 4, 4, 4, 0, 0, 1, 1)] * 288
+        recon, source = model.new_planes(), model.new_planes()
+        for plane in (model.LUMA, model.CB, model.CR):
+            size = 64 if plane == model.LUMA else 32
+            for y in range(size):
+                for x in range(size):
+                    source[plane].set(y, x, 500)
+                    recon[plane].set(y, x, 500 + rng.choice((-6, 6)))
+        six = model.run_parsed(header, records, recon, source, 6)
+        eight = model.run_parsed(header, records, recon, source, 8)
+        self.assertEqual(len(six.sums), 6)
+        self.assertEqual(eight.sums[:6], six.sums)
+        # candidate 7 filters nothing, so its sums are those of the reconstruction
+        self.assertEqual(eight.sums[7], [4096 * 36, 1024 * 36, 1024 * 36])
 
 
 if __name__ == "__main__":

@@ -1,10 +1,21 @@
-// Self-checking top-level testbench of lfs_top
+// Self-checking top-level testbench of lfs_top and its eight-lane lfs_top8
 `timescale 1ns/1ps
+
+// Design under test
+// LFS_TB_TOP and LFS_TB_LANES come from the bench defines of an eight-lane
+// design. Without them the bench drives the six-lane lfs_top.
+`ifndef LFS_TB_TOP
+`define LFS_TB_TOP lfs_top
+`endif
+`ifndef LFS_TB_LANES
+`define LFS_TB_LANES 6
+`endif
 
 module lfs_tb;
 
-  localparam int NUM_LANES = 6;
+  localparam int NUM_LANES = `LFS_TB_LANES;
   localparam int SCAN_CHAINS = 2 * NUM_LANES + 2;
+  localparam int CASE_LANES_DEFAULT = 6;
   localparam int RS_BEATS = 480;
   localparam int MI_BEATS = 78;
   localparam int MAX_CASE = 16;
@@ -69,7 +80,7 @@ module lfs_tb;
   logic [SCAN_CHAINS-1:0] scan_in;
   wire [SCAN_CHAINS-1:0] scan_out;
 
-  lfs_top dut (
+  `LFS_TB_TOP dut (
     .clk(clk),
     .rst_n(rst_n),
     .rs_valid(rs_valid),
@@ -115,6 +126,7 @@ module lfs_tb;
   logic [63:0] mi_memory [0:MAX_CASE*MI_BEATS-1];
   logic [63:0] res_memory [0:2*MAX_CASE-1];
   logic [31:0] count_memory [0:0];
+  logic [31:0] lanes_memory [0:0];
   int case_superblocks;
 
   // Play plans and expected results
@@ -298,12 +310,36 @@ module lfs_tb;
   endfunction
 
   // Case loading
+  // Cases of another lane count than six sit in folders named for it (top8_random) and
+  // carry their lane count in lanes.hex.
+  function automatic string case_folder(input string name);
+    if (NUM_LANES == CASE_LANES_DEFAULT) begin
+      return {case_root, "/", name};
+    end
+    return $sformatf("%s/top%0d_%s", case_root, NUM_LANES, name);
+  endfunction
+
+  task automatic check_case_lanes(input string folder);
+    int handle;
+    lanes_memory[0] = CASE_LANES_DEFAULT;
+    handle = $fopen({folder, "/lanes.hex"}, "r");
+    if (handle != 0) begin
+      $fclose(handle);
+      $readmemh({folder, "/lanes.hex"}, lanes_memory);
+    end
+    if (lanes_memory[0] != NUM_LANES) begin
+      fail($sformatf("case folder %s holds results for %0d lanes, the design has %0d", folder, lanes_memory[0], NUM_LANES));
+      finish_run();
+    end
+  endtask
+
   task automatic load_case(input string name);
     string folder;
     int rs_lines;
     int mi_lines;
-    folder = {case_root, "/", name};
+    folder = case_folder(name);
     case_name = name;
+    check_case_lanes(folder);
     count_memory[0] = '1;
     for (int line = 0; line < MAX_CASE * RS_BEATS; line++) begin
       rs_memory[line] = '1;
@@ -349,7 +385,7 @@ module lfs_tb;
         fail($sformatf("case %s: res.hex superblock %0d is not a valid result", name, sb));
       end
     end
-    $display("case %s: %0d superblocks", name, case_superblocks);
+    $display("case %s: %0d superblocks from %s for %0d lanes", name, case_superblocks, folder, NUM_LANES);
   endtask
 
   task automatic require_superblocks(input int needed);
@@ -1665,6 +1701,32 @@ module lfs_tb;
     wait_cycles(12 * 10);
     check_counter(1'b0);
     check_counter(1'b1);
+
+    // APB reset of one edge in test mode
+    // The bypass hands apb_presetn straight to the APB domain, so apb_pready falls and
+    // rises with the pin, and a reset that spans a single rising edge still clears CTRL.
+    apb_write(ADDR_CTRL, CTRL_CLEAR_ERRORS, 1'b0);
+    @(negedge apb_pclk);
+    test_mode = 1'b1;
+    apb_reset_assert();
+    #(0.001);
+    if (apb_pready !== 1'b0) begin
+      fail($sformatf("apb_reset: apb_pready is %b just after apb_presetn fell in test mode", apb_pready));
+    end
+    @(posedge apb_pclk);
+    #(0.3 * APB_PERIOD);
+    apb_quiet = 1'b0;
+    apb_presetn = 1'b1;
+    #(0.001);
+    if (apb_pready !== 1'b1) begin
+      fail($sformatf("apb_reset: apb_pready is %b just after apb_presetn rose in test mode", apb_pready));
+    end
+
+    // Test mode must not end before the synchronizer's stages hold the released pin
+    // again, or the domain would be reset a second time.
+    repeat (4) @(negedge apb_pclk);
+    test_mode = 1'b0;
+    check_register("CTRL after a one-edge APB reset in test mode", ADDR_CTRL, 32'h0);
     closing_checks();
   endtask
 
@@ -1963,7 +2025,17 @@ module lfs_tb;
     core_reset_assert();
     wait_cycles(20);
     core_reset_release();
-    for (int sb = 0; sb < 3; sb++) begin
+
+    // Superblock 2 follows a copy of superblock 3's mode info, and superblock 3 a copy of
+    // superblock 0's, each with a tag one below its own. The sequencer takes the copy's
+    // header and sets the lanes' levels from it before the tags are compared, then
+    // discards it, and the superblock after it must still take the left levels of the
+    // last result and its own above levels. In the row case both superblocks have a
+    // level-0 winner whose edges show them.
+    for (int sb = 0; sb < 4; sb++) begin
+      if (sb >= 2) begin
+        plan_mi_tagged((sb + 1) % 4, 0, MI_BEATS, 1'b1, case_tag(sb) - 16'd1);
+      end
       plan_rs(sb, 0, RS_BEATS);
       plan_mi(sb, 0, MI_BEATS, 1'b1);
       expect_result(sb);
