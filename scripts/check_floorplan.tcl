@@ -3,7 +3,7 @@
 set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/../flow/common/kit.tcl
 
-# A database (.odb) or a DEF of lfs_top or lfs_lane, with the level's locked limits.
+# A database (.odb) or a DEF of lfs_top, lfs_top8 or lfs_lane, with the level's locked limits.
 # CHECK_SETTINGS names the level's flow settings and CHECK_LEFS any views beyond the kit's.
 set level $::env(CHECK_LEVEL)
 set design $::env(CHECK_DESIGN)
@@ -17,7 +17,11 @@ set targets [dict create \
   lfs_top [dict create \
     aspect_ratio 1.5 aspect_tolerance 0.005 channel_max 12.0 spine_min 40.0 \
     lane_columns 3 lane_rows 2 pin_edge_reach 1.0 ram_centre_tolerance 0.05 \
-    spine_utilization_max 0.70] \
+    spine_utilization_max 0.70 apb_channel first] \
+  lfs_top8 [dict create \
+    aspect_ratio 1.5 aspect_tolerance 0.005 channel_max 12.0 spine_min 40.0 \
+    lane_columns 4 lane_rows 2 pin_edge_reach 1.0 ram_centre_tolerance 0.05 \
+    spine_utilization_max 0.70 apb_channel middle] \
   lfs_lane [dict create \
     aspect_min 0.9 aspect_max 1.1 utilization 0.53 utilization_tolerance 0.05 \
     macro_count 8 macro_edge_reach 0.5 pin_channel_min 8.0 halo 1.0 pin_edge_reach 1.0 \
@@ -107,22 +111,23 @@ proc first_few {names} {
 }
 
 # flow settings
+# A derivative's settings source the six-lane top's, so they are read as a file in an
+# interpreter of their own, and only the variables that they set are kept.
 set settings [dict create]
 if {[info exists ::env(CHECK_SETTINGS)] && $::env(CHECK_SETTINGS) ne ""} {
-  set reader [interp create -safe]
-  set handle [open $::env(CHECK_SETTINGS)]
-  set text [read $handle]
-  close $handle
-  if {[catch {$reader eval $text} message]} {
+  set reader [interp create]
+  set before [$reader eval {info globals}]
+  if {[catch {$reader eval [list source $::env(CHECK_SETTINGS)]} message]} {
     result settings 0 "cannot read $::env(CHECK_SETTINGS): $message"
   }
-  foreach name [$reader eval {info vars}] {
-    if {![$reader eval [list array exists $name]]} {
+  foreach name [$reader eval {info globals}] {
+    if {$name ni $before && ![$reader eval [list array exists $name]]} {
       dict set settings $name [$reader eval [list set $name]]
     }
   }
   interp delete $reader
 }
+set hierarchy_prefix [expr {[dict exists $settings hierarchy_prefix] ? [dict get $settings hierarchy_prefix] : ""}]
 
 proc setting {name} {
   global settings
@@ -532,7 +537,7 @@ if {[catch {
     }
     if {[regexp {^SDF} [[$inst getMaster] getName]]} {
       lappend flops $inst
-    } elseif {![regexp {^u_(core|apb)_reset[./]stage[123]} [$inst getName]]} {
+    } elseif {![regexp "^[string map {. \\.} $hierarchy_prefix]u_(core|apb)_reset\[./\]stage\[123\]" [$inst getName]]} {
       lappend plain [$inst getName]
     }
   }
@@ -597,10 +602,11 @@ if {[catch {
     "chains ending on a synchronizer's first stage: [llength $bad_ends] [first_few $bad_ends]"
 
   # level targets
-  if {$level eq "lfs_top"} {
+  if {$level in {lfs_top lfs_top8}} {
     set lane_count [llength $blocks]
-    set expected_chains [expr {2 * $lane_count + 2}]
-    result chain_count [expr {$chain_ports == $expected_chains && $lane_count > 0}] \
+    set planned_lanes [expr {[dict get $target lane_columns] * [dict get $target lane_rows]}]
+    set expected_chains [expr {2 * $planned_lanes + 2}]
+    result chain_count [expr {$chain_ports == $expected_chains && $lane_count == $planned_lanes}] \
       "$chain_ports chains for $lane_count lanes, expected 2 NUM_LANES + 2 = $expected_chains"
 
     # flow settings against the targets
@@ -619,10 +625,14 @@ if {[catch {
       }
       set value [dict get $settings $name]
       switch -- $compare {
-        == {set ok [expr {$value == $wanted}]}
-        <= {set ok [expr {$value <= $wanted}]}
-        >= {set ok [expr {$value >= $wanted}]}
+        == {set ok [expr {[string is double -strict $value] && $value == $wanted}]}
+        <= {set ok [expr {[string is double -strict $value] && $value <= $wanted}]}
+        >= {set ok [expr {[string is double -strict $value] && $value >= $wanted}]}
         eq {set ok [expr {$value eq $wanted}]}
+      }
+      # A spine set to fill takes what the 3:2 die leaves, and is measured below.
+      if {$name eq "spine_height" && $value eq "fill"} {
+        set ok 1
       }
       if {!$ok} {
         lappend misses "$name $value"
@@ -662,11 +672,17 @@ if {[catch {
     set spine_height [expr {$spine_top - $spine_bottom}]
 
     # Lanes that share a column register of the load broadcast share a physical column.
+    # The register is traced through the buffers that repair may put before each lane.
     set feeds [dict create]
     foreach entry $lane_boxes {
-      set inst [lindex $entry 0]
-      set net [[$inst findITerm ld_valid] getNet]
-      dict lappend feeds [expr {$net eq "NULL" ? "open" : [$net getName]}] [format %.3f [lindex $entry 1]]
+      set pin [[lindex $entry 0] findITerm ld_valid]
+      set register [source_flop $pin]
+      if {$register ne ""} {
+        set feed [$register getName]
+      } else {
+        set feed [expr {[$pin getNet] eq "NULL" ? "open" : [[$pin getNet] getName]}]
+      }
+      dict lappend feeds $feed [format %.3f [lindex $entry 1]]
     }
     set misses {}
     dict for {net columns} $feeds {
@@ -829,13 +845,22 @@ if {[catch {
     check_pins pins_stream {rs_*} west $spine
     check_pins pins_mode_info {mi_*} north $channels
     check_pins pins_result {res_*} east $spine
-    check_pins pins_apb {apb_*} south [lrange $channels 0 0]
+    # APB comes up the west channel of three columns, and the middle one of four.
+    set apb_channel [expr {[dict get $target apb_channel] eq "middle" ? [llength $channels] / 2 : 0}]
+    check_pins pins_apb {apb_*} south [lrange $channels $apb_channel $apb_channel]
     check_pins pins_test {scan_* test_mode} south $channels
 
     # chains: two through each lane, then one for each clock domain of the top
+    set lane_names [dict create]
+    foreach inst $blocks {
+      if {[regexp {u_lane(\d+)$} [$inst getName] -> number]} {
+        dict set lane_names $number [$inst getName]
+      }
+    }
     set misses {}
     for {set chain 0} {$chain < [expr {2 * $lane_count}]} {incr chain} {
-      set lane "u_lane[expr {$chain / 2}]"
+      set number [expr {$chain / 2}]
+      set lane [expr {[dict exists $lane_names $number] ? [dict get $lane_names $number] : "u_lane$number"}]
       set first [expr {2 * ($chain % 2)}]
       set wanted [list "$lane $first" "$lane [expr {$first + 1}]"]
       set seen [lmap step [dict get $chain_steps $chain] {

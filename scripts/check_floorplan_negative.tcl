@@ -1,4 +1,4 @@
-# Altered copies of the top's placed DEF, each breaking one target of check_floorplan.tcl
+# Altered copies of a top's placed DEF, each breaking one target of check_floorplan.tcl
 
 lassign $argv placed settings folder
 
@@ -28,16 +28,18 @@ proc first_line {lines pattern} {
   return $index
 }
 
+# Lane names may carry the derivative's hierarchy (u_top.u_lane1).
+
 # a north lane left upright
 set lines $original
-set index [first_line $lines {^ *- u_lane1 lfs_lane .* FS ;$}]
+set index [first_line $lines {^ *- (\S+\.)?u_lane1 lfs_lane .* FS ;$}]
 lset lines $index [regsub { FS ;$} [lindex $lines $index] { N ;}]
 write_case upright_north_lane $lines lane_orientation
 
 # two lanes of different columns swapped
 set lines $original
-set first [first_line $lines {^ *- u_lane1 lfs_lane }]
-set second [first_line $lines {^ *- u_lane2 lfs_lane }]
+set first [first_line $lines {^ *- (\S+\.)?u_lane1 lfs_lane }]
+set second [first_line $lines {^ *- (\S+\.)?u_lane2 lfs_lane }]
 regexp {\( -?\d+ -?\d+ \) \w+ ;$} [lindex $lines $first] first_place
 regexp {\( -?\d+ -?\d+ \) \w+ ;$} [lindex $lines $second] second_place
 lset lines $first [string map [list $first_place $second_place] [lindex $lines $first]]
@@ -90,12 +92,18 @@ lset lines $index [string map {"( * VDD )" ""} [lindex $lines $index]]
 write_case open_supply $lines supply_pins
 
 # flow settings with a channel wider than the limit
+# Settings that take the channel from another file source it and then widen it.
 set handle [open $settings]
 set text [read $handle]
 close $handle
 set wide $folder/wide_channel_settings.tcl
 set handle [open $wide w]
-puts -nonewline $handle [regsub -line {^set channel_width .*$} $text {set channel_width 14.0}]
+if {[regexp -line {^set channel_width } $text]} {
+  puts -nonewline $handle [regsub -line {^set channel_width .*$} $text {set channel_width 14.0}]
+} else {
+  puts $handle [list source [file normalize $settings]]
+  puts $handle "set channel_width 14.0"
+}
 close $handle
 write_case wide_channel $original flow_settings $wide
 

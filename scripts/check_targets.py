@@ -2,32 +2,34 @@
 """Targets of the specification that sign-off does not measure.
 
 Reads the figure files that check_targets.tcl writes for each level's
-database, and the IR figures of each level's sign-off report. Every item
-prints PASS or FAIL, and an item whose input is missing fails.
+database, and the IR figures of each level's sign-off report. The top's lane
+array, outline and planned size come from the layout settings and limits of
+the configuration checked, lfs_top or lfs_top8. Every item prints PASS or
+FAIL, and an item whose input is missing fails.
 """
 
 import argparse
 import json
 import re
+import subprocess
 import sys
+import tomllib
 
 SLVT_SHARE_MAX = 0.32
 LANE_UTILIZATION = 0.53
 # one point either way, as the outline's goal in the limits allows
 LANE_UTILIZATION_TOLERANCE = 0.01
 LANE_ASPECT = (0.9, 1.1)
-TOP_ASPECT = 1.5
 TOP_ASPECT_TOLERANCE = 0.01
 CHANNEL_MAX_UM = 12.0
-TOP_SIGNAL_LAYER = {"lane": 6, "top": 7}
+LANE_SIGNAL_LAYER = 6
 POWER_ONLY_LAYERS = ("M8", "M9")
 IR_TOTAL_MAX_PCT = 3.0
-# The requirements plan about 172,000 cells with six lanes and accept six or
-# eight. The count that synthesis gives must be nearer that plan with the
-# lanes built than with the other count.
-PLANNED_CELLS = 172000
-LANES_BUILT = 6
-LANES_OTHER = 8
+# Planned cells by lane count. The requirements plan about 172,000 cells with
+# six lanes, and the eight-lane derivative about 252,000 (eight lanes of about
+# 29,200 and a top of about 19,000). The count that synthesis gives must be
+# nearer the plan of the lanes built than that of the other count.
+PLANNED_CELLS = {6: 172000, 8: 252000}
 
 
 class Judge:
@@ -38,6 +40,35 @@ class Judge:
         print(f"{'PASS' if passed else 'FAIL'}  {name}: {text}")
         if not passed:
             self.failures += 1
+
+
+class Configuration:
+    """Lane array, outline and top layer of the top that is checked."""
+
+    NAMES = ("lane_columns", "lane_rows", "aspect_ratio")
+
+    def __init__(self, settings, limits):
+        # The settings are Tcl and may source others, so tclsh reads them.
+        script = ("source [lindex $argv 0]\n"
+                  "foreach name [lrange $argv 1 end] {\n"
+                  "  if {![info exists $name]} { puts stderr \"the settings give no $name\"; exit 1 }\n"
+                  "  puts \"$name [set $name]\"\n"
+                  "}\n")
+        result = subprocess.run(["tclsh", "/dev/stdin", str(settings), *self.NAMES], input=script,
+                                capture_output=True, text=True)
+        if result.returncode != 0:
+            message = (result.stderr or result.stdout or "tclsh failed").strip().splitlines()[0]
+            raise ValueError(f"{settings}: {message}")
+        values = dict(line.split(" ", 1) for line in result.stdout.splitlines())
+        self.columns = int(values["lane_columns"])
+        self.lanes = self.columns * int(values["lane_rows"])
+        self.aspect = float(values["aspect_ratio"])
+
+        with open(limits, "rb") as handle:
+            routing = tomllib.load(handle).get("routing", {})
+        self.top_layer = layer_number(routing.get("top_layer", ""))
+        if self.top_layer is None:
+            raise ValueError(f"{limits} gives no [routing] top_layer")
 
 
 def read_figures(path):
@@ -62,7 +93,7 @@ def layer_number(name):
     return int(match.group(1)) if match else None
 
 
-def check_level(judge, level, figures):
+def check_level(judge, level, figures, configuration):
     share = figures["slvt_cells"] / figures["logic_cells"] if figures["logic_cells"] else 1.0
     judge.item(f"{level}/slvt_share", figures["logic_cells"] > 0 and share <= SLVT_SHARE_MAX,
                f"{share:.1%} of {figures['logic_cells']:.0f} cells are SLVT (at most {SLVT_SHARE_MAX:.0%})")
@@ -76,18 +107,20 @@ def check_level(judge, level, figures):
         judge.item("lane/aspect", LANE_ASPECT[0] <= aspect <= LANE_ASPECT[1],
                    f"{figures['die_width_um']:.3f} x {figures['die_height_um']:.3f} um, aspect {aspect:.3f}")
     else:
-        error = abs(aspect / TOP_ASPECT - 1.0)
+        error = abs(aspect / configuration.aspect - 1.0)
         judge.item("top/aspect", error <= TOP_ASPECT_TOLERANCE,
                    f"{figures['die_width_um']:.3f} x {figures['die_height_um']:.3f} um, "
-                   f"aspect {aspect:.4f} ({error:.2%} from 3:2)")
+                   f"aspect {aspect:.4f} ({error:.2%} from {ratio_text(configuration.aspect)})")
         lanes = [m for m in figures["macro"] if m[1] == "lfs_lane"]
         columns = sorted({(round(float(m[2]), 3), round(float(m[4]), 3)) for m in lanes})
         gaps = [right[0] - left[1] for left, right in zip(columns, columns[1:])]
-        judge.item("top/channels", len(lanes) == 6 and len(columns) == 3 and all(0 < g <= CHANNEL_MAX_UM for g in gaps),
+        array = len(lanes) == configuration.lanes and len(columns) == configuration.columns
+        judge.item("top/channels", array and all(0 < g <= CHANNEL_MAX_UM for g in gaps),
                    f"{len(lanes)} lanes in {len(columns)} columns, channels "
-                   + ", ".join(f"{g:.3f}" for g in gaps) + f" um (at most {CHANNEL_MAX_UM})")
+                   + ", ".join(f"{g:.3f}" for g in gaps) + f" um (at most {CHANNEL_MAX_UM})"
+                   + ("" if array else f", where the settings place {configuration.lanes} in {configuration.columns}"))
 
-    top_layer = TOP_SIGNAL_LAYER[level]
+    top_layer = LANE_SIGNAL_LAYER if level == "lane" else configuration.top_layer
     high_pins = [p for p in figures["pin_layer"] if p[1] not in ("POWER", "GROUND")
                  and (layer_number(p[0]) or 99) > top_layer]
     judge.item(f"{level}/pin_layers", not high_pins,
@@ -101,6 +134,13 @@ def check_level(judge, level, figures):
         judge.item(f"{level}/routing_layers", not signal_high and not power_only,
                    f"{figures['routed_signal_nets']:.0f} routed nets, wires above M{top_layer}: "
                    f"{signal_high or 'none'}, signal special wires on M8 or M9: {power_only or 'none'}")
+
+
+def ratio_text(aspect):
+    for height in range(1, 10):
+        if abs(aspect * height - round(aspect * height)) < 1e-9:
+            return f"{round(aspect * height)}:{height}"
+    return f"{aspect:g}"
 
 
 def ir_by_rail(path):
@@ -137,12 +177,21 @@ def main():
     parser.add_argument("--top", required=True, help="figures of the top's database")
     parser.add_argument("--lane-report", required=True, help="the lane's sign-off report.json")
     parser.add_argument("--top-report", required=True, help="the top's sign-off report.json")
+    parser.add_argument("--settings", required=True, help="the top's layout settings")
+    parser.add_argument("--limits", required=True, help="the top's limits")
     arguments = parser.parse_args()
 
     judge = Judge()
+    try:
+        configuration = Configuration(arguments.settings, arguments.limits)
+    except (OSError, ValueError, KeyError, tomllib.TOMLDecodeError) as error:
+        judge.item("configuration", False, str(error))
+        print(f"targets: {judge.failures} failed")
+        return 1
+
     for level, path in (("lane", arguments.lane), ("top", arguments.top)):
         try:
-            check_level(judge, level, read_figures(path))
+            check_level(judge, level, read_figures(path), configuration)
         except (OSError, ValueError) as error:
             judge.item(f"{level}/figures", False, str(error))
 
@@ -160,14 +209,19 @@ def main():
         judge.item("ir", False, str(error))
 
     try:
+        lanes_built = configuration.lanes
+        if lanes_built not in PLANNED_CELLS:
+            raise ValueError(f"no planned size for {lanes_built} lanes")
+        planned = PLANNED_CELLS[lanes_built]
+        (lanes_other,) = [count for count in PLANNED_CELLS if count != lanes_built]
         lane_cells = synth_cells(arguments.lane_report)
         top_cells = synth_cells(arguments.top_report)
-        built = LANES_BUILT * lane_cells + top_cells
-        other = LANES_OTHER * lane_cells + top_cells
-        judge.item("planned_size", abs(built - PLANNED_CELLS) < abs(other - PLANNED_CELLS),
-                   f"{LANES_BUILT} lanes of {lane_cells:,.0f} and a top of {top_cells:,.0f} give {built:,.0f} cells "
-                   f"({built / PLANNED_CELLS - 1:+.1%} on the planned {PLANNED_CELLS:,}), "
-                   f"{LANES_OTHER} lanes would give {other:,.0f} ({other / PLANNED_CELLS - 1:+.1%})")
+        built = lanes_built * lane_cells + top_cells
+        other = lanes_other * lane_cells + top_cells
+        judge.item("planned_size", abs(built - planned) < abs(other - planned),
+                   f"{lanes_built} lanes of {lane_cells:,.0f} and a top of {top_cells:,.0f} give {built:,.0f} cells "
+                   f"({built / planned - 1:+.1%} on the planned {planned:,}), "
+                   f"{lanes_other} lanes would give {other:,.0f} ({other / planned - 1:+.1%})")
     except (OSError, ValueError, json.JSONDecodeError) as error:
         judge.item("planned_size", False, str(error))
 

@@ -8,7 +8,8 @@ set sdc $::env(FLAT_SDC)
 set lane_spef [expr {[info exists ::env(FLAT_LANE_SPEF)] ? $::env(FLAT_LANE_SPEF) : ""}]
 set top_spef [expr {[info exists ::env(FLAT_TOP_SPEF)] ? $::env(FLAT_TOP_SPEF) : ""}]
 set no_parasitics [expr {[info exists ::env(FLAT_NO_SPEF)] && $::env(FLAT_NO_SPEF) eq "1"}]
-set lanes 6
+set design [expr {[info exists ::env(FLAT_DESIGN)] ? $::env(FLAT_DESIGN) : "lfs_top"}]
+set lane_count [expr {[info exists ::env(FLAT_LANES)] ? $::env(FLAT_LANES) : 6}]
 
 proc stop {message} {
   puts "ERROR: $message"
@@ -43,8 +44,14 @@ foreach lib [concat $libs $kit_macro_libs] {
 # Both netlists, linked at the top
 read_verilog $lane_netlist
 read_verilog $top_netlist
-link_design lfs_top
+link_design $design
 read_sdc $sdc
+
+# Lanes by their cell, as the derivative's names start with u_top.
+set lanes [lsort -dictionary [lmap lane [get_cells -hierarchical -filter "ref_name == lfs_lane"] {get_full_name $lane}]]
+if {[llength $lanes] != $lane_count} {
+  stop "$design holds [llength $lanes] lanes ([join $lanes {, }]), expected $lane_count"
+}
 
 # A trial on placed netlists has no clock tree, so its clocks stay ideal.
 if {!$no_parasitics} {
@@ -53,16 +60,25 @@ if {!$no_parasitics} {
 
 if {!$no_parasitics} {
   read_spef $top_spef
-  for {set lane 0} {$lane < $lanes} {incr lane} {
-    read_spef -path u_lane$lane $lane_spef
+  foreach lane $lanes {
+    read_spef -path $lane $lane_spef
   }
 }
 
 # Registers of each level
 set top_registers {}
 set lane_registers {}
+proc in_lane {name} {
+  global lanes
+  foreach lane $lanes {
+    if {[string equal -length [string length $lane/] $lane/ $name]} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach register [all_registers -cells] {
-  if {[string match u_lane* [get_full_name $register]]} {
+  if {[in_lane [get_full_name $register]]} {
     lappend lane_registers $register
   } else {
     lappend top_registers $register

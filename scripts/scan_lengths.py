@@ -6,10 +6,10 @@ and 1 into its chain 2i and lane chains 2 and 3 into 2i + 1, and its own log
 gives chains 2 NUM_LANES (clk) and 2 NUM_LANES + 1 (apb_pclk).
 """
 
+import argparse
 import re
 import sys
 
-NUM_LANES = 6
 LANE_CHAINS = 4
 RECORD = re.compile(r"^scan chain (\d+)(?: \(\w+\))?: (\d+) flops")
 
@@ -35,15 +35,22 @@ def records(path, expected):
 
 
 def main():
-    if len(sys.argv) not in (3, 4) or sys.argv[1] not in ("lane", "top"):
-        sys.exit("usage: scan_lengths.py lane LANE_LOG | top LANE_LOG TOP_LOG")
-    lane = records(sys.argv[2], range(LANE_CHAINS))
-    if sys.argv[1] == "lane":
+    parser = argparse.ArgumentParser(usage="scan_lengths.py lane LANE_LOG | top LANE_LOG TOP_LOG [--lanes N]")
+    parser.add_argument("level", choices=("lane", "top"))
+    parser.add_argument("logs", nargs="+")
+    parser.add_argument("--lanes", type=int, default=6, help="lanes of the top (NUM_LANES)")
+    arguments = parser.parse_args()
+    if len(arguments.logs) != (1 if arguments.level == "lane" else 2) or arguments.lanes < 1:
+        parser.error("a lane takes its log, a top the lane's and its own, and at least one lane")
+
+    lane = records(arguments.logs[0], range(LANE_CHAINS))
+    if arguments.level == "lane":
         lengths = lane
     else:
-        top = records(sys.argv[3], (2 * NUM_LANES, 2 * NUM_LANES + 1))
+        lanes = arguments.lanes
+        top = records(arguments.logs[1], (2 * lanes, 2 * lanes + 1))
         lengths = dict(top)
-        for index in range(NUM_LANES):
+        for index in range(lanes):
             lengths[2 * index] = lane[0] + lane[1]
             lengths[2 * index + 1] = lane[2] + lane[3]
     print(" ".join(f"+chain{chain}={lengths[chain]}" for chain in sorted(lengths)))

@@ -1,4 +1,4 @@
-// Four-state reset check of lfs_top from power-up
+// Four-state reset check of lfs_top or lfs_top8 from power-up
 `timescale 1ns/1ps
 
 package reset_x_judge;
@@ -36,9 +36,10 @@ module ICGx1_ASAP7_75t_R (
 
 endmodule
 
-module reset_x_tb;
+module reset_x_tb #(
+  parameter int NUM_LANES = 6
+);
 
-  localparam int NUM_LANES = 6;
   localparam int SCAN_CHAINS = 2 * NUM_LANES + 2;
   localparam real CORE_PERIOD = 1.0;
   localparam real APB_PERIOD = 10.0;
@@ -74,16 +75,30 @@ module reset_x_tb;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   wire [SCAN_CHAINS-1:0] scan_out;
 
-  lfs_top dut (
-    .clk(clk), .rst_n(rst_n),
-    .rs_valid(rs_valid), .rs_ready(rs_ready), .rs_first(rs_first), .rs_data(rs_data),
-    .mi_valid(mi_valid), .mi_ready(mi_ready), .mi_first(mi_first), .mi_data(mi_data),
-    .res_valid(res_valid), .res_ready(res_ready), .res_first(res_first), .res_data(res_data),
-    .apb_pclk(apb_pclk), .apb_presetn(apb_presetn), .apb_psel(apb_psel), .apb_penable(apb_penable),
-    .apb_pwrite(apb_pwrite), .apb_paddr(apb_paddr), .apb_pwdata(apb_pwdata),
-    .apb_prdata(apb_prdata), .apb_pready(apb_pready), .apb_pslverr(apb_pslverr),
-    .scan_en(scan_en), .test_mode(test_mode), .scan_in(scan_in), .scan_out(scan_out)
-  );
+  // The eight-lane derivative is lfs_top8, whose RTL only its own bench reads.
+  if (NUM_LANES == 8) begin : g_top8
+    lfs_top8 dut (
+      .clk(clk), .rst_n(rst_n),
+      .rs_valid(rs_valid), .rs_ready(rs_ready), .rs_first(rs_first), .rs_data(rs_data),
+      .mi_valid(mi_valid), .mi_ready(mi_ready), .mi_first(mi_first), .mi_data(mi_data),
+      .res_valid(res_valid), .res_ready(res_ready), .res_first(res_first), .res_data(res_data),
+      .apb_pclk(apb_pclk), .apb_presetn(apb_presetn), .apb_psel(apb_psel), .apb_penable(apb_penable),
+      .apb_pwrite(apb_pwrite), .apb_paddr(apb_paddr), .apb_pwdata(apb_pwdata),
+      .apb_prdata(apb_prdata), .apb_pready(apb_pready), .apb_pslverr(apb_pslverr),
+      .scan_en(scan_en), .test_mode(test_mode), .scan_in(scan_in), .scan_out(scan_out)
+    );
+  end else begin : g_top
+    lfs_top dut (
+      .clk(clk), .rst_n(rst_n),
+      .rs_valid(rs_valid), .rs_ready(rs_ready), .rs_first(rs_first), .rs_data(rs_data),
+      .mi_valid(mi_valid), .mi_ready(mi_ready), .mi_first(mi_first), .mi_data(mi_data),
+      .res_valid(res_valid), .res_ready(res_ready), .res_first(res_first), .res_data(res_data),
+      .apb_pclk(apb_pclk), .apb_presetn(apb_presetn), .apb_psel(apb_psel), .apb_penable(apb_penable),
+      .apb_pwrite(apb_pwrite), .apb_paddr(apb_paddr), .apb_pwdata(apb_pwdata),
+      .apb_prdata(apb_prdata), .apb_pready(apb_pready), .apb_pslverr(apb_pslverr),
+      .scan_en(scan_en), .test_mode(test_mode), .scan_in(scan_in), .scan_out(scan_out)
+    );
+  end
 
   always #(CORE_PERIOD / 2.0) clk = ~clk;
 
@@ -204,5 +219,11 @@ module reset_x_tb;
     $error("watchdog");
     $finish;
   end
+
+endmodule
+
+module reset_x_top8_tb;
+
+  reset_x_tb #(.NUM_LANES(8)) bench ();
 
 endmodule

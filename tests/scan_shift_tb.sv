@@ -129,9 +129,11 @@ module scan_shift_lane_tb;
 
 endmodule
 
-module scan_shift_top_tb;
+module scan_shift_top_tb #(
+  parameter int NUM_LANES = 6
+);
 
-  localparam int CHAINS = 14;
+  localparam int CHAINS = 2 * NUM_LANES + 2;
 
   logic clk = 1'b0;
   logic [CHAINS-1:0] scan_in;
@@ -141,16 +143,29 @@ module scan_shift_top_tb;
 
   always #5.0 clk = ~clk;
 
-  // Both clocks shift at 100 MHz, in phase.
-  lfs_top dut (
-    .clk(clk), .rst_n(1'b1),
-    .rs_valid(1'b0), .rs_ready(), .rs_first(1'b0), .rs_data(320'd0),
-    .mi_valid(1'b0), .mi_ready(), .mi_first(1'b0), .mi_data(64'd0),
-    .res_valid(), .res_ready(1'b0), .res_first(), .res_data(),
-    .apb_pclk(clk), .apb_presetn(1'b1), .apb_psel(1'b0), .apb_penable(1'b0), .apb_pwrite(1'b0),
-    .apb_paddr(12'd0), .apb_pwdata(32'd0), .apb_prdata(), .apb_pready(), .apb_pslverr(),
-    .scan_en(1'b1), .test_mode(1'b1), .scan_in(scan_in), .scan_out(scan_out)
-  );
+  // Both clocks shift at 100 MHz, in phase. The eight-lane derivative has a
+  // name of its own, and its netlist is read only by its own bench.
+  if (NUM_LANES == 8) begin : g_top8
+    lfs_top8 dut (
+      .clk(clk), .rst_n(1'b1),
+      .rs_valid(1'b0), .rs_ready(), .rs_first(1'b0), .rs_data(320'd0),
+      .mi_valid(1'b0), .mi_ready(), .mi_first(1'b0), .mi_data(64'd0),
+      .res_valid(), .res_ready(1'b0), .res_first(), .res_data(),
+      .apb_pclk(clk), .apb_presetn(1'b1), .apb_psel(1'b0), .apb_penable(1'b0), .apb_pwrite(1'b0),
+      .apb_paddr(12'd0), .apb_pwdata(32'd0), .apb_prdata(), .apb_pready(), .apb_pslverr(),
+      .scan_en(1'b1), .test_mode(1'b1), .scan_in(scan_in), .scan_out(scan_out)
+    );
+  end else begin : g_top
+    lfs_top dut (
+      .clk(clk), .rst_n(1'b1),
+      .rs_valid(1'b0), .rs_ready(), .rs_first(1'b0), .rs_data(320'd0),
+      .mi_valid(1'b0), .mi_ready(), .mi_first(1'b0), .mi_data(64'd0),
+      .res_valid(), .res_ready(1'b0), .res_first(), .res_data(),
+      .apb_pclk(clk), .apb_presetn(1'b1), .apb_psel(1'b0), .apb_penable(1'b0), .apb_pwrite(1'b0),
+      .apb_paddr(12'd0), .apb_pwdata(32'd0), .apb_prdata(), .apb_pready(), .apb_pslverr(),
+      .scan_en(1'b1), .test_mode(1'b1), .scan_in(scan_in), .scan_out(scan_out)
+    );
+  end
 
   scan_shift_check #(.CHAINS(CHAINS)) u_check (
     .clk(clk), .scan_in(scan_in), .scan_out(scan_out), .done(done), .failures(failures)
@@ -166,5 +181,11 @@ module scan_shift_top_tb;
     end
     $finish;
   end
+
+endmodule
+
+module scan_shift_top8_tb;
+
+  scan_shift_top_tb #(.NUM_LANES(8)) bench ();
 
 endmodule
