@@ -1,11 +1,11 @@
 # Project targets: model, functional checks, CI and sign-off
 
-.PHONY: model model-check bench ci ci-function ci-function-top ci-function-lane ci-flow ci-early
+.PHONY: model model-check bench bench-top8 ci ci-function ci-function-top ci-function-lane ci-function-top8 ci-flow ci-early
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 CI_DIR := $(BUILD)/ci
-CASES := lengths levels borders blocks random workload
+CASES := lengths levels borders blocks random row workload $(addprefix top8_,lengths levels borders blocks random row workload)
 
 # Reference model
 # The cases are committed; these targets regenerate them and hold them to the model.
@@ -20,6 +20,9 @@ model-check:
 bench:
 	$(SIGNOFF) run signoff/lfs_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI_DIR)/bench_top
 
+bench-top8:
+	$(SIGNOFF) run signoff/lfs_top8.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI_DIR)/bench_top8
+
 ci-function: ci-function-top ci-function-lane
 
 ci-function-top:
@@ -27,6 +30,13 @@ ci-function-top:
 
 ci-function-lane:
 	$(SIGNOFF) run signoff/lfs_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_lane
+
+# The derivative's lock, design and bench. Its coverage and mutants run at
+# sign-off, and its early check on the placed layout is left out of CI: it
+# needs the routed lane's kit-update ECO and the derivative's placement,
+# which would take CI past its 20 minutes.
+ci-function-top8:
+	$(SIGNOFF) run signoff/lfs_top8.toml -j 2 --only lock,design,bench --out $(CI_DIR)/function_top8
 
 # The lane's flow through placement, its proof against the RTL, the top's
 # placement on the lane's views, and the floorplan and scan check of both
@@ -37,26 +47,43 @@ ci-early: ci-flow
 	$(SIGNOFF) run signoff/lfs_lane.toml -j $(SIGNOFF_CORES) --early $(LANE_DIR)/2_gpl.def --out $(CI_DIR)/early_lane
 	$(SIGNOFF) run signoff/lfs_top.toml -j $(SIGNOFF_CORES) --early $(TOP_DIR)/placed.def --out $(CI_DIR)/early_top
 
-# The two mutant runs and the flow go side by side, four threads each.
+# The two mutant runs and the flow go side by side, four threads each, and
+# the derivative's bench beside them on two.
 ci: model-check
-	$(MAKE) -j 3 ci-function-top ci-function-lane ci-early
+	$(MAKE) -j 4 ci-function-top ci-function-lane ci-early ci-function-top8
 	@echo "CI: model, function, flow, equivalence, floorplan and early sign-off checks passed"
 
 # Sign-off of every level from a clean checkout
 # The lanes are signed off first, frozen and ECO side by side, because each
-# top's 'levels', power and drop checks read its lane's own run. The project's
-# own checks follow, each with its negative test. Every step runs even when
-# an earlier one fails, and the target fails if any did. SIGNOFF_FLAGS passes
-# options such as --release to the four runs.
-.PHONY: signoff signoff-lane signoff-top own-checks eco-checks
+# top's 'levels', power and drop checks read its lane's own run. The three
+# tops are then laid out one at a time and signed off with never more than
+# two top-level runs at once: the six-lane top and its ECO side by side, each
+# with SIGNOFF_SPLIT of the 15 cores, and then the derivative alone on all of
+# them. The project's own checks follow, each with its negative test. Every
+# step runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_FLAGS passes options such as --release to the five runs.
+#
+# Why this order (runs record 12): the derivative's sign-off alone, at -j 7
+# beside other work, peaked at 29.7 GB for its own processes and took
+# 2 h 41 min, most of it the 635 windows of its drc; the two six-lane tops
+# side by side peaked at 32.0 GB and took 131 min at -j 4 (runs record 11).
+# The derivative beside either six-lane top would need about 46 GB of the
+# 47, so it runs alone, where it has the cores for its drc windows. Lanes
+# about 40 min, six-lane tops about 90, derivative about 100 and the own
+# checks a few minutes: about 4 h from a clean checkout.
+.PHONY: signoff signoff-lane signoff-top signoff-six-tops own-checks eco-checks
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
+SIGNOFF_SPLIT ?= 7
+SIGNOFF_ALONE ?= 15
 
 signoff:
 	status=0; \
-	$(MAKE) -j 2 signoff-lane signoff-eco-lane || status=1; \
-	$(MAKE) -j 2 signoff-top signoff-eco-top || status=1; \
-	$(MAKE) -k own-checks eco-checks || status=1; \
+	$(MAKE) -j 2 signoff-lane signoff-eco-lane SIGNOFF_CORES=$(SIGNOFF_SPLIT) || status=1; \
+	$(MAKE) top-gds eco-top top8-gds || status=1; \
+	$(MAKE) -j 2 signoff-top signoff-eco-top SIGNOFF_CORES=$(SIGNOFF_SPLIT) || status=1; \
+	$(MAKE) signoff-top8 SIGNOFF_CORES=$(SIGNOFF_ALONE) || status=1; \
+	$(MAKE) -k own-checks eco-checks own-checks-top8 || status=1; \
 	exit $$status
 
 signoff-lane: lane-gds lane-abstract

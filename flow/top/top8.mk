@@ -90,10 +90,18 @@ top8-bump-sources: $(TOP8_DIR)/pdn.odb
 	$(call bump_sources,$(TOP8_DIR))
 
 # Picture of the routed derivative
+# The inset window straddles the top edge of u_lane2 and the spine.
 top8-image: $(TOP8_DIR)/lfs_top8.png
 
 $(TOP8_DIR)/lfs_top8.png: $(TOP8_DIR)/route.def $(TOP8_LANE_LEF) flow/common/picture.py
 	$(KLAYOUT) -zz -rd def_file=$< -rd lefs="$(TOP8_LEFS)" -rd straps="M8 M9,M7" \
-	  -rd width=1000 -rd out=$@ -r flow/common/picture.py \
+	  -rd inset="300 135 330 165" -rd width=800 -rd out=$@ -r flow/common/picture.py \
 	  > $(TOP8_DIR)/logs/image.log 2>&1 || { tail -5 $(TOP8_DIR)/logs/image.log; exit 1; }
 	@tail -1 $(TOP8_DIR)/logs/image.log
+
+# Sign-off
+# The derivative's run reads the ECO lane's, which goes first.
+.PHONY: signoff-top8
+
+signoff-top8: top8-gds
+	$(SIGNOFF) run signoff/lfs_top8.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/lfs_top8
