@@ -20,7 +20,7 @@ model-check:
 bench:
 	$(SIGNOFF) run signoff/lfs_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI_DIR)/bench_top
 
-bench-top8:
+bench-top8: kit-update
 	$(SIGNOFF) run signoff/lfs_top8.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI_DIR)/bench_top8
 
 ci-function: ci-function-top ci-function-lane
@@ -34,8 +34,9 @@ ci-function-lane:
 # The derivative's lock, design and bench. Its coverage and mutants run at
 # sign-off, and its early check on the placed layout is left out of CI: it
 # needs the routed lane's kit-update ECO and the derivative's placement,
-# which would take CI past its 20 minutes.
-ci-function-top8:
+# which would take CI past its 20 minutes. Its configuration names the
+# updated kit's extraction rules, which must exist for any check to start.
+ci-function-top8: kit-update
 	$(SIGNOFF) run signoff/lfs_top8.toml -j 2 --only lock,design,bench --out $(CI_DIR)/function_top8
 
 # The lane's flow through placement, its proof against the RTL, the top's
