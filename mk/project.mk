@@ -58,33 +58,43 @@ ci: model-check
 # The lanes are signed off first, frozen and ECO side by side, because each
 # top's 'levels', power and drop checks read its lane's own run. The three
 # tops are then laid out one at a time and signed off with never more than
-# two top-level runs at once: the six-lane top and its ECO side by side, each
-# with SIGNOFF_SPLIT of the 15 cores, and then the derivative alone on all of
-# them. The project's own checks follow, each with its negative test. Every
-# step runs even when an earlier one fails, and the target fails if any did.
-# SIGNOFF_FLAGS passes options such as --release to the five runs.
+# two top-level runs at once: the derivative on 8 of the 15 cores, beside the
+# six-lane top and then its ECO on the other 7. The project's own checks
+# follow, each with its negative test. Every step runs even when an earlier
+# one fails, and the target fails if any did. SIGNOFF_FLAGS passes options
+# such as --release to the five runs.
 #
-# Why this order (runs record 12): the derivative's sign-off alone, at -j 7
-# beside other work, peaked at 29.7 GB for its own processes and took
-# 2 h 41 min, most of it the 635 windows of its drc; the two six-lane tops
-# side by side peaked at 32.0 GB and took 131 min at -j 4 (runs record 11).
-# The derivative beside either six-lane top would need about 46 GB of the
-# 47, so it runs alone, where it has the cores for its drc windows. Lanes
-# about 40 min, six-lane tops about 90, derivative about 100 and the own
-# checks a few minutes: about 4 h from a clean checkout.
+# Why this order (runs record 12): the derivative's first sign-off took
+# 3 h 51 min on 7 cores, and most of that is a chain of router and timer
+# sessions that the run takes one at a time (routing's 16 tile strips, the
+# six timing sessions and their audits, grid and drop), so more cores would
+# not shorten it much. Run after the six-lane pair it would end near 6 h,
+# so it runs beside the six-lane tops, which take about 100 min each on 7
+# cores (131 min on 4, runs record 11), and ends last. Its own processes
+# peaked at 29.7 GB and mostly stayed between 17 and 27 GB, and a six-lane
+# top's at about 14.5 GB (runs record 11), so the pair stays under the 47 GB,
+# where the derivative beside both six-lane tops would not. Lanes about
+# 40 min, layouts 10, the derivative about 4 h beside the six-lane tops, own
+# checks a few minutes: about 5 h from a clean checkout.
 .PHONY: signoff signoff-lane signoff-top signoff-six-tops own-checks eco-checks
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_SPLIT ?= 7
-SIGNOFF_ALONE ?= 15
+SIGNOFF_TOP8_CORES ?= 8
 
 signoff:
 	status=0; \
 	$(MAKE) -j 2 signoff-lane signoff-eco-lane SIGNOFF_CORES=$(SIGNOFF_SPLIT) || status=1; \
 	$(MAKE) top-gds eco-top top8-gds || status=1; \
-	$(MAKE) -j 2 signoff-top signoff-eco-top SIGNOFF_CORES=$(SIGNOFF_SPLIT) || status=1; \
-	$(MAKE) signoff-top8 SIGNOFF_CORES=$(SIGNOFF_ALONE) || status=1; \
+	$(MAKE) -j 2 signoff-top8 signoff-six-tops SIGNOFF_CORES=$(SIGNOFF_SPLIT) SIGNOFF_TOP8_CORES=$(SIGNOFF_TOP8_CORES) || status=1; \
 	$(MAKE) -k own-checks eco-checks own-checks-top8 || status=1; \
+	exit $$status
+
+# The six-lane top and then its ECO, one of the pair
+signoff-six-tops:
+	status=0; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) signoff-eco-top || status=1; \
 	exit $$status
 
 signoff-lane: lane-gds lane-abstract

@@ -164,10 +164,8 @@ at a time.
 Memory: the run's own processes peaked at **29.7 GB** (02:28, with the
 timing, power and drop checks and drc windows); its largest process reached 24.1 GB
 (``/usr/bin/time``). While the partial run below ran beside it the machine
-reached 44.8 GB used of 47 GB, and both runs' routing tiles waited for
-memory. The two six-lane top sign-offs side by side peaked at 32.0 GB in
-record 11. The derivative beside either would need about 46 GB, so ``make
-signoff`` runs it alone, after the six-lane pair, with all 15 cores.
+reached 44.8 GB used of 47 GB. The two six-lane top sign-offs side by
+side peaked at 32.0 GB in record 11.
 
 Figures of the run (SS with 5% OCV unless named):
 
@@ -236,13 +234,23 @@ views of the derivative in 5 min 15 s, none with an arc of ``scan_en`` or
 Schedule of ``make signoff``
 ----------------------------
 
-From these measurements and record 11: the lanes side by side on 7 cores
-each (record 11: 50 min on 4 each), the three tops laid out one at a time
-(about 10 min), the six-lane top and its ECO side by side on 7 cores each
-(record 11: 131 min on 4 each, most of it drc's 364 windows), then the
-derivative alone on 15 cores (here 3 h 51 min on 7 cores beside other
-work, of which drc took 2 h 41 min for 635 windows and the routing check's
-serial tiles the last hour), then the own checks. The derivative is not
-run beside a six-lane top, because its 29.7 GB and a six-lane top's
-sign-off would come to about 46 GB of the 47. The expected length is about
-4 to 4.5 h; the release run will measure it.
+The run's router and timer sessions went one at a time, each waiting for
+the last: the layout export and placement survey, the crossings' two SDC
+sessions, the routing shapes, the two grid sessions (7 and 8 min), the
+extraction, the six timing sessions (6 to 7 min each), the clock and power
+sessions, the two drop sessions (14 min each), two audits (9 and 7 min)
+and the routing check's 16 tile strips (3 to 6 min each), from 00:24 to
+04:14 with few gaps. The drc windows ran beside that chain in the other
+cores. So the derivative's run takes close to 4 h however many cores it
+has, and after the six-lane pair it would end near 6 h from the start.
+
+``make signoff`` therefore runs it beside the six-lane tops: the lanes side
+by side on 7 cores each (record 11: 50 min on 4 each), the three tops laid
+out one at a time (about 10 min), then the derivative on 8 cores beside the
+six-lane top and then its ECO on 7 (record 11: 131 min each on 4 cores),
+then the own checks: about 5 h in all. Never more than two top-level runs
+go at once. Memory: the derivative's processes stayed between 17 and 27 GB
+and peaked at 29.7 GB, and a six-lane top's sign-off peaked at about
+14.5 GB in record 11 (its main process and a router session), so a pair
+comes to about 44 GB if both peak together, under the 47 GB, while the
+derivative beside both six-lane tops would not fit. The release run will measure the schedule.

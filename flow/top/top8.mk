@@ -104,4 +104,4 @@ $(TOP8_DIR)/lfs_top8.png: $(TOP8_DIR)/route.def $(TOP8_LANE_LEF) flow/common/pic
 .PHONY: signoff-top8
 
 signoff-top8: top8-gds
-	$(SIGNOFF) run signoff/lfs_top8.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/lfs_top8
+	$(SIGNOFF) run signoff/lfs_top8.toml -j $(or $(SIGNOFF_TOP8_CORES),$(SIGNOFF_CORES)) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/lfs_top8
