@@ -199,6 +199,29 @@ mode infos that the sequencer discards after a reset. With them the draw
 catches 29 of 30 and 16 of 20; the five survivors left have a reason each in
 the README's "What is open".
 
+Second run: the functional checks after the bench's new tests, with --record
+----------------------------------------------------------------------------
+
+``signoff run signoff/lfs_top8.toml -j 10 --record --only
+lock,design,size,bench,coverage,mutants,gatesim,placement,routing,power,slack,parasitics,corners,electrical,clocks,sdc,constrained,exceptions``
+on the same layout after commit 462162d, from 03:10:21 to 05:54:33 (2 h
+44 min; it waited for memory beside the first run until 04:14):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 965 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PARTIAL lfs_top8 (not signed off): 18 passed; not applicable: record;
+   not run: equiv, rtl, structure, crossings, frozen, macros, grid, antenna, ir,
+   drc, lvs, rebuilt, levels, goals, faults
+
+All 18 checks passed, ``mutants`` among them (29 of 30, control 16 of 20),
+and every figure equals the first run's (setup 0.004669 ns, hold
+0.010347 ns, 310,838 um2, 871,732 um of wire, 448.3 mW, 2,285 cycles). The
+16 figures are the derivative's rows of ``runs/signoff.csv``. With these two
+runs every check of the configuration has passed on this layout; one run
+that passes them all together is the release run's.
+
 Own checks
 ----------
 
@@ -224,12 +247,20 @@ banned instances           none of 3,404,278 instances                   fails o
                                                                          OAI331xp33
 =========================  ============================================  ==========================================
 
-Hand-off
---------
+Hand-off and CI
+---------------
 
 ``make handoff-lfs_top8-updated`` (2 threads, beside the sign-off): the 16
 views of the derivative in 5 min 15 s, none with an arc of ``scan_en`` or
-``test_mode``.
+``test_mode``. ``make handoff`` afterwards (8 threads): 80 files with their
+manifest in 5 min 44 s, the 64 of the six-lane levels and the 16 of the
+derivative.
+
+CI (``.ci/run``) on clean clones: commit f1e7d7c passed in 842 s and commit
+63916e2 in 869 s, each beside the second sign-off run above. The first try
+on d49c099 stopped at once: the derivative's configuration names the
+updated kit's extraction rules, which a clean build does not have until the
+kit update has run, so its CI target now starts after it.
 
 Schedule of ``make signoff``
 ----------------------------

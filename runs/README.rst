@@ -47,6 +47,7 @@ run   what                                 stage reached   WNS (ps)   TNS      h
 12    lfs_top8 b, chains middle channel    detailed place  -36.5      -82.4    n/a        n/a       n/a    scan_out paths
 12    lfs_top8 c, chains by side (flow)    route           +7.8       0        +9.1 FF    0         0      196,120 (64%)
 12    lfs_top8, first sign-off             sign-off        +4.7       0        +10.3 FF   0         0      FAIL: mutants, record
+12    lfs_top8, second run, --record       sign-off, part  +4.7       0        +10.3 FF   0         n/a    18 PASS, mutants
 ====  ===================================  ==============  =========  =======  =========  ========  =====  ===============
 
 Records: `first synthesis <01-first-synthesis.rst>`_, `first bench runs

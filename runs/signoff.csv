@@ -45,6 +45,22 @@ lfs_top,setup_slack_ns,0.020862
 lfs_top,synth_cells,16705
 lfs_top,timed_endpoints,30668
 lfs_top,wire_length_um,478991
+lfs_top8,bench_sb_cycles,2285
+lfs_top8,bench_sb_interval_cycles,2285
+lfs_top8,bench_superblocks_per_second,437637
+lfs_top8,cell_area_um2,5044.56
+lfs_top8,core_area_um2,104036
+lfs_top8,die_area_um2,310838
+lfs_top8,excepted_endpoints,926
+lfs_top8,exceptions,11
+lfs_top8,hold_slack_ns,0.010347
+lfs_top8,max_delays_ns,11
+lfs_top8,period_ns,1
+lfs_top8,power_mw,448.319
+lfs_top8,setup_slack_ns,0.004669
+lfs_top8,synth_cells,18912
+lfs_top8,timed_endpoints,35308
+lfs_top8,wire_length_um,871732
 lfs_top_eco,bench_sb_cycles,2281
 lfs_top_eco,bench_sb_interval_cycles,2281
 lfs_top_eco,bench_superblocks_per_second,438404
