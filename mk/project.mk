@@ -56,45 +56,59 @@ ci: model-check
 
 # Sign-off of every level from a clean checkout
 # The lanes are signed off first, frozen and ECO side by side, because each
-# top's 'levels', power and drop checks read its lane's own run. The three
-# tops are then laid out one at a time and signed off with never more than
-# two top-level runs at once: the derivative on 8 of the 15 cores, beside the
-# six-lane top and then its ECO on the other 7. The project's own checks
-# follow, each with its negative test. Every step runs even when an earlier
-# one fails, and the target fails if any did. SIGNOFF_FLAGS passes options
-# such as --release to the five runs.
+# top's 'levels', power and drop checks read its lane's own run (the run
+# hashes that report as an input when it starts). The three tops are then
+# laid out one at a time. The derivative is signed off alone on 14 cores,
+# then its own checks run; then the six-lane top and its ECO side by side on
+# 7 cores each, then their own checks. Each own check has its negative test.
+# Every step runs even when an earlier one fails, and the target fails if
+# any did. SIGNOFF_FLAGS passes options such as --release to the five runs.
 #
-# Why this order (runs record 12): the derivative's first sign-off took
-# 3 h 51 min on 7 cores, and most of that is a chain of router and timer
-# sessions that the run takes one at a time (routing's 16 tile strips, the
-# six timing sessions and their audits, grid and drop), so more cores would
-# not shorten it much. Run after the six-lane pair it would end near 6 h,
-# so it runs beside the six-lane tops, which take about 100 min each on 7
-# cores (131 min on 4, runs record 11), and ends last. Its own processes
-# peaked at 29.7 GB and mostly stayed between 17 and 27 GB, and a six-lane
-# top's at about 14.5 GB (runs record 11), so the pair stays under the 47 GB,
-# where the derivative beside both six-lane tops would not. Lanes about
-# 40 min, layouts 10, the derivative about 4 h beside the six-lane tops, own
-# checks a few minutes: about 5 h from a clean checkout.
-.PHONY: signoff signoff-lane signoff-top signoff-six-tops own-checks eco-checks
+# Why the derivative runs alone: memory. The machine has 47 GB and no swap,
+# and a process killed for want of memory fails its check. Measured peaks:
+# - the derivative (runs record 12, 7 cores): its process tree peaked at
+#   29.7 GB and stayed between 14 and 27 GB for most of its 3 h 51 min (the
+#   router's checker sessions climb to about 24 GB, one strip after
+#   another, and between strips the tree fell to about 14 GB); the machine
+#   reached 30.9 GB used while it ran with light work beside it.
+# - the six-lane top and its ECO side by side (runs record 11, 4 cores
+#   each): 32.0 GB used at most, 16 min in, with the two sign-off processes
+#   at 9.9 and 8.7 GB and two router sessions at 4.6 and 4.3 GB; after the
+#   first 50 min under 25 GB. One six-lane run alone is thus about 16 GB at
+#   its peak, and its sign-off process holds 7 to 10 GB all through.
+# - the lanes side by side (runs record 11, 4 cores each): 21.6 GB used.
+# The earlier order paired the derivative with the six-lane top and then
+# its ECO. Its worst case is the derivative's peak beside a six-lane run's
+# first minutes, about 31 + 16 = 47 GB, the whole machine; the six-lane ECO
+# would start about 130 min in, just when the derivative's timing, power
+# and drop checks made its peak in record 12. Fewer cores would not lower
+# that enough, since most of it is the two sign-off processes and their
+# router sessions, not the parallel checks. So no top-level run goes beside
+# the derivative. Worst cases of this order: the derivative alone, 31 GB at
+# 7 cores and, with more drc windows and simulations beside its sessions
+# on 14, an estimated 36 GB; the six-lane pair 32.0 GB at 4 cores each,
+# estimated 38 GB at 7; the lanes 21.6 GB at 4 cores each, estimated 26 GB
+# at 7. Each leaves at least 9 GB free.
+#
+# The price is time. The derivative's router and timer sessions run one at
+# a time within its run (summed 3 h 24 min in record 12), so it takes
+# about 3.5 h on any number of cores; the six-lane pair 131 min on 4 cores
+# each (record 11), estimated 100 to 120 on 7; lanes about 40 min, layouts
+# 10, own checks about 10: about 6 to 6.5 h from a clean checkout.
+.PHONY: signoff signoff-lane signoff-top own-checks eco-checks
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_SPLIT ?= 7
-SIGNOFF_TOP8_CORES ?= 8
+SIGNOFF_TOP8_CORES ?= 14
 
 signoff:
 	status=0; \
 	$(MAKE) -j 2 signoff-lane signoff-eco-lane SIGNOFF_CORES=$(SIGNOFF_SPLIT) || status=1; \
 	$(MAKE) top-gds eco-top top8-gds || status=1; \
-	$(MAKE) -j 2 signoff-top8 signoff-six-tops SIGNOFF_CORES=$(SIGNOFF_SPLIT) SIGNOFF_TOP8_CORES=$(SIGNOFF_TOP8_CORES) || status=1; \
-	$(MAKE) -k own-checks eco-checks own-checks-top8 || status=1; \
-	exit $$status
-
-# The six-lane top and then its ECO, one of the pair
-signoff-six-tops:
-	status=0; \
-	$(MAKE) signoff-top || status=1; \
-	$(MAKE) signoff-eco-top || status=1; \
+	$(MAKE) signoff-top8 SIGNOFF_TOP8_CORES=$(SIGNOFF_TOP8_CORES) || status=1; \
+	$(MAKE) -k own-checks-top8 || status=1; \
+	$(MAKE) -j 2 signoff-top signoff-eco-top SIGNOFF_CORES=$(SIGNOFF_SPLIT) || status=1; \
+	$(MAKE) -k own-checks eco-checks || status=1; \
 	exit $$status
 
 signoff-lane: lane-gds lane-abstract
