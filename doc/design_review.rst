@@ -280,4 +280,8 @@ check or run that covers the finding.
        alone first, and the release run's length is set from the
        measurements, to end within about five hours.
      - the runs record of the derivative's first sign-off (time per check,
-       peak memory) and the release run's record
+       peak memory) and the release run's record. Release 1.1's run (runs
+       record 13) signs the derivative off alone, since beside a six-lane
+       sign-off the pair could fill the machine; it took 3 h 21 min with
+       35.3 GB at most, and its first attempt, at a slower pace of the
+       machine, was on course for about 5.8 h.

@@ -48,6 +48,12 @@ run   what                                 stage reached   WNS (ps)   TNS      h
 12    lfs_top8 c, chains by side (flow)    route           +7.8       0        +9.1 FF    0         0      196,120 (64%)
 12    lfs_top8, first sign-off             sign-off        +4.7       0        +10.3 FF   0         0      FAIL: mutants, record
 12    lfs_top8, second run, --record       sign-off, part  +4.7       0        +10.3 FF   0         n/a    18 PASS, mutants
+13    make signoff --release, first try    sign-off        n/a        n/a      n/a        n/a       n/a    cut off, shutdown
+13    make signoff --release, lane         sign-off        +41.3      0        +8.8 FF    0         0      PASS, 29 checks
+13    make signoff --release, lane ECO     sign-off        +35.6      0        +9.3 FF    0         0      PASS, 30 checks
+13    make signoff --release, lfs_top8     sign-off        +4.7       0        +10.3 FF   0         0      PASS, 30 checks
+13    make signoff --release, top          sign-off        +20.9      0        +12.9 FF   0         0      PASS, 30 checks
+13    make signoff --release, top ECO      sign-off        +18.3      0        +13.0 FF   0         0      PASS, 31 checks
 ====  ===================================  ==============  =========  =======  =========  ========  =====  ===============
 
 Records: `first synthesis <01-first-synthesis.rst>`_, `first bench runs
@@ -56,4 +62,6 @@ Records: `first synthesis <01-first-synthesis.rst>`_, `first bench runs
 `second review, top mesh and sign-off <07-second-review-and-mesh.rst>`_, `kit-update ECO <08-kit-update-eco.rst>`_,
 `closure at the specified outlines <09-closure-at-53.rst>`_, `kit-update ECO on the re-closed design and
 hand-off <10-kit-update-eco-and-hand-off.rst>`_, `release 1.0: the clean-checkout sign-off run
-<11-release.rst>`_, `the eight-lane derivative: first layout and sign-off <12-derivative.rst>`_.
+<11-release.rst>`_, `the eight-lane derivative: first layout and sign-off <12-derivative.rst>`_,
+`release 1.1: the clean-checkout sign-off of all five configurations
+<13-release-1-1.rst>`_.
