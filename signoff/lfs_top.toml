@@ -99,8 +99,8 @@ reason = "only apb_pwdata[1:0] are register bits; the APB port keeps its full wi
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.busy", "u_apb.ctrl", "u_apb.done_gray", "u_apb.held", "u_apb.loaded_gray", "u_apb.mi_first_flag", "u_apb.rs_first_flag", "u_apb.tag_flag"]
-reason = "level flags, the CTRL bits and Gray-coded counters, each bit through its own two-flop synchronizer"
+from = ["u_apb.busy", "u_apb.ctrl", "u_apb.done_gray", "u_apb.held", "u_apb.loaded_gray", "u_apb.mi_first_flag", "u_apb.rs_first_flag", "u_apb.tag_flag", "u_apb.zeroing"]
+reason = "level flags, the CTRL bits, and the Gray-coded counters with the flag that reads them as 0 while a core reset clears them, each bit through its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"

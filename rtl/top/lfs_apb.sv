@@ -1,6 +1,7 @@
 // APB registers and their crossings. STATUS, ERRORS and the two counters are
-// kept in the core domain, the counters in Gray code, and pass to apb_pclk
-// through synchronizers. CTRL lives in the APB domain and is synchronized into
+// kept in the core domain, the counters in Gray code beside a flag that reads
+// them as 0 while a core reset clears them, and pass to apb_pclk through
+// synchronizers. CTRL lives in the APB domain and is synchronized into
 // the core domain. Read data and the error response are registered in the
 // setup phase, so both leave flops during the access phase.
 module lfs_apb #(
@@ -50,11 +51,14 @@ module lfs_apb #(
   logic [15:0] done_gray;
   logic [15:0] loaded_next;
   logic [15:0] done_next;
+  logic        zeroing;
+  logic [2:0]  zero_step;
   logic [1:0]  ctrl_core;
   logic        clear_errors;
 
   logic [1:0]  ctrl;
-  logic [36:0] core_state;
+  logic [37:0] core_state;
+  logic        apb_zeroing;
   logic        apb_busy;
   logic        apb_held;
   logic        apb_rs_first;
@@ -99,8 +103,8 @@ module lfs_apb #(
       tag_flag <= 1'b0;
       loaded_count <= '0;
       done_count <= '0;
-      loaded_gray <= '0;
-      done_gray <= '0;
+      zeroing <= 1'b1;
+      zero_step <= '0;
     end else begin
       in_flight <= in_flight + {1'b0, load_begin} - {1'b0, result_pushed} - {1'b0, load_dropped};
       busy <= (in_flight != 2'd0);
@@ -116,34 +120,81 @@ module lfs_apb #(
         tag_flag <= tag_flag | tag_error;
       end
 
-      // Gray copies change one bit at a time, so the APB side never sees a mixed value.
       if (load_done) begin
         loaded_count <= loaded_next;
-        loaded_gray <= loaded_next ^ (loaded_next >> 1);
       end
       if (result_sent) begin
         done_count <= done_next;
-        done_gray <= done_next ^ (done_next >> 1);
+      end
+
+      if (zero_step != 3'd7) begin
+        zero_step <= zero_step + 3'd1;
+      end
+      if (zero_step == 3'd6) begin
+        zeroing <= 1'b0;
       end
     end
   end
 
+  // Gray copies of the counters
+  // An increment changes one bit, so the APB side takes the old count or the
+  // new. Clearing changes many bits at once, so a core reset never clears them
+  // itself: it raises zeroing, which crosses beside them and makes the APB side
+  // read both counters as 0. The copies are cleared at the third core edge
+  // after the reset, at least three cycles after zeroing rose, and zeroing
+  // falls four cycles after that. The crossing's bits arrive within one core
+  // cycle of each other, so an APB edge that takes a changed Gray bit takes
+  // zeroing as 1, and one that takes zeroing as 0 takes settled copies. A load
+  // lasts 480 beats, so no count changes before zeroing falls.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      if (zero_step == 3'd2) begin
+        loaded_gray <= '0;
+        done_gray <= '0;
+      end else begin
+        if (load_done) begin
+          loaded_gray <= loaded_next ^ (loaded_next >> 1);
+        end
+        if (result_sent) begin
+          done_gray <= done_next ^ (done_next >> 1);
+        end
+      end
+    end
+  end
+
+  // The crossing's rule, checked in simulation: from one core cycle to the
+  // next a Gray copy changes in at most one bit, and in none while zeroing
+  // changes, except while zeroing is 1 in both cycles, when the APB side reads
+  // 0 whatever it takes. An increment or a clear outside that rule is an error.
+  always @(posedge clk) begin
+    assert ($isunknown({zeroing, $past(zeroing), loaded_gray, $past(loaded_gray)})
+            || (zeroing && $past(zeroing))
+            || $countones(loaded_gray ^ $past(loaded_gray)) <= ((zeroing == $past(zeroing)) ? 1 : 0))
+      else $error("SB_LOADED's Gray copy went from %h to %h at one edge, zeroing %b to %b",
+                  $past(loaded_gray), loaded_gray, $past(zeroing), zeroing);
+    assert ($isunknown({zeroing, $past(zeroing), done_gray, $past(done_gray)})
+            || (zeroing && $past(zeroing))
+            || $countones(done_gray ^ $past(done_gray)) <= ((zeroing == $past(zeroing)) ? 1 : 0))
+      else $error("SB_DONE's Gray copy went from %h to %h at one edge, zeroing %b to %b",
+                  $past(done_gray), done_gray, $past(zeroing), zeroing);
+  end
+
   // crossing to the APB domain
   lfs_sync #(
-    .WIDTH (37)
+    .WIDTH (38)
   ) u_state_sync (
     .clk      (apb_pclk),
-    .async_in ({busy, held, tag_flag, rs_first_flag, mi_first_flag, loaded_gray, done_gray}),
+    .async_in ({zeroing, busy, held, tag_flag, rs_first_flag, mi_first_flag, loaded_gray, done_gray}),
     .sync_out (core_state)
   );
 
-  assign {apb_busy, apb_held, apb_tag, apb_rs_first, apb_mi_first, apb_loaded_gray, apb_done_gray} = core_state;
+  assign {apb_zeroing, apb_busy, apb_held, apb_tag, apb_rs_first, apb_mi_first, apb_loaded_gray, apb_done_gray} = core_state;
 
-  // Gray to binary
+  // Gray to binary, and 0 while a core reset clears the counters
   always_comb begin
     for (int bit_index = 0; bit_index < 16; bit_index++) begin
-      apb_loaded[bit_index] = ^(apb_loaded_gray >> bit_index);
-      apb_done[bit_index] = ^(apb_done_gray >> bit_index);
+      apb_loaded[bit_index] = !apb_zeroing && (^(apb_loaded_gray >> bit_index));
+      apb_done[bit_index] = !apb_zeroing && (^(apb_done_gray >> bit_index));
     end
   end
 
