@@ -166,13 +166,17 @@ module lfs_apb #(
   // next a Gray copy changes in at most one bit, and in none while zeroing
   // changes, except while zeroing is 1 in both cycles, when the APB side reads
   // 0 whatever it takes. An increment or a clear outside that rule is an error.
+  // The first eight edges are not judged, because the registers hold their
+  // power-up values until the reset has passed its synchronizer.
   always @(posedge clk) begin
-    assert ($isunknown({zeroing, $past(zeroing), loaded_gray, $past(loaded_gray)})
+    assert ($past(1'b1, 8) !== 1'b1
+            || $isunknown({zeroing, $past(zeroing), loaded_gray, $past(loaded_gray)})
             || (zeroing && $past(zeroing))
             || $countones(loaded_gray ^ $past(loaded_gray)) <= ((zeroing == $past(zeroing)) ? 1 : 0))
       else $error("SB_LOADED's Gray copy went from %h to %h at one edge, zeroing %b to %b",
                   $past(loaded_gray), loaded_gray, $past(zeroing), zeroing);
-    assert ($isunknown({zeroing, $past(zeroing), done_gray, $past(done_gray)})
+    assert ($past(1'b1, 8) !== 1'b1
+            || $isunknown({zeroing, $past(zeroing), done_gray, $past(done_gray)})
             || (zeroing && $past(zeroing))
             || $countones(done_gray ^ $past(done_gray)) <= ((zeroing == $past(zeroing)) ? 1 : 0))
       else $error("SB_DONE's Gray copy went from %h to %h at one edge, zeroing %b to %b",
