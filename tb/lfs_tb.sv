@@ -1101,6 +1101,12 @@ module lfs_tb;
     end
   endtask
 
+  // Both counters exactly, once neither has moved for settle_window
+  task automatic check_counts(input string moment, input int loaded, input int done);
+    check_register({"SB_LOADED ", moment}, ADDR_SB_LOADED, {16'd0, 16'(loaded)});
+    check_register({"SB_DONE ", moment}, ADDR_SB_DONE, {16'd0, 16'(done)});
+  endtask
+
   task automatic check_errors();
     logic [31:0] value;
     realtime limit;
@@ -1494,6 +1500,7 @@ module lfs_tb;
     mi_limit = 3 * MI_BEATS;
     res_limit = 3;
     wait (res_taken >= 3);
+    check_counts("before the core reset", loads_done, results_last_taken);
     mark = cycle;
     wait (rs_accepted >= 2 * RS_BEATS + 170 || cycle >= mark + 1450);
     mi_limit = NO_LIMIT;
@@ -1509,8 +1516,8 @@ module lfs_tb;
     if (mi_position <= 3 * MI_BEATS || mi_position >= copy_start) begin
       fail($sformatf("core_reset: mode info of superblock 3 not under way at the reset (beat %0d of it)", mi_position - 3 * MI_BEATS));
     end
-    $display("core_reset: reset at cycle %0d, superblock 2 beat %0d and superblock 3 mode-info beat %0d pending",
-             cycle, rs_position - 2 * RS_BEATS, mi_position - 3 * MI_BEATS);
+    $display("core_reset: reset at cycle %0d with SB_LOADED %0d and SB_DONE %0d, superblock 2 beat %0d and superblock 3 mode-info beat %0d pending",
+             cycle, loads_done, results_last_taken, rs_position - 2 * RS_BEATS, mi_position - 3 * MI_BEATS);
 
     core_reset_assert();
 
@@ -1555,6 +1562,8 @@ module lfs_tb;
     core_reset_pulse(0, 1, pulse_offset);
     core_reset_pulse(2, 3, pulse_offset + 1);
     core_reset_sweep();
+    core_reset_counts(5, 4);
+    core_reset_counts(2, 2);
   endtask
 
   // A reset of one clock edge in test mode, while the horizontal pass writes
@@ -1662,6 +1671,62 @@ module lfs_tb;
     wait_cycles(4);
     @(negedge clk);
     test_mode = 1'b0;
+    closing_checks();
+  endtask
+
+  // Counters across a core reset
+  // The pin falls while both counters hold counts whose Gray codes differ from 0
+  // in several bits, with the last result still in the FIFO when the counts
+  // differ. Both must read their counts just before the reset and 0 in it and
+  // after the release. The next superblock is planned only after that last read,
+  // because its count would hide a Gray copy that was never cleared.
+  task automatic core_reset_counts(input int loaded, input int done);
+    int loads;
+    int results;
+    longint reset_cycle;
+    loads = loaded - loads_done;
+    results = done - results_last_taken;
+    if (loads < 0 || results < 0 || results > loads) begin
+      fail($sformatf("bench: cannot reach %0d loads and %0d results from %0d and %0d",
+                     loaded, done, loads_done, results_last_taken));
+      return;
+    end
+    watchdog_limit = cycle + 4000 * (loads + 1) + 20000;
+
+    // Run-up
+    for (int index = 0; index < loads; index++) begin
+      plan_rs(index % 4, 0, RS_BEATS);
+      plan_mi(index % 4, 0, MI_BEATS, 1'b1);
+      if (index < results) begin
+        expect_result(index % 4);
+      end
+    end
+    res_limit = res_taken + 2 * results;
+    wait_results();
+    wait_streams_done();
+    settle();
+    if (loads_done != loaded || results_last_taken != done) begin
+      fail($sformatf("bench: %0d loads and %0d results counted before the core reset, %0d and %0d planned",
+                     loads_done, results_last_taken, loaded, done));
+    end
+
+    // Reset
+    check_counts("before a core reset", loaded, done);
+    reset_cycle = cycle;
+    core_reset_assert();
+    #(8.0 * APB_PERIOD + 100.0 * period);
+    check_counts("in a core reset", 0, 0);
+    core_reset_release();
+    settle();
+    check_counts("after a core reset", 0, 0);
+    $display("core_reset: SB_LOADED %0d and SB_DONE %0d before a core reset at cycle %0d, 0 in it and after it",
+             loaded, done, reset_cycle);
+
+    // Restart
+    plan_rs(0, 0, RS_BEATS);
+    plan_mi(0, 0, MI_BEATS, 1'b1);
+    expect_result(0);
+    res_limit = NO_LIMIT;
     closing_checks();
   endtask
 
