@@ -37,9 +37,11 @@ states. ``apb_pclk`` is asynchronous to ``clk``. Both resets are asynchronous
 and active low, and either can be asserted alone. Each is synchronized in
 both directions inside the block, so it takes effect at the third rising
 edge of its clock after the pin falls, and only while that clock runs.
-``rs_ready``, ``mi_ready``, ``res_valid`` and ``apb_pready`` leave flops and
-change only on rising edges of their own clock, also when a reset is
-asserted, so the neighbours can sample them with ordinary timing.
+``apb_pclk`` must run until the APB reset has taken effect, because CTRL, and
+with it HOLD, is undefined before. In function mode ``rs_ready``,
+``mi_ready``, ``res_valid`` and ``apb_pready`` leave flops and change only on
+rising edges of their own clock, also when a reset is asserted, so the
+neighbours can sample them with ordinary timing.
 
 Port budgets
 ------------
@@ -100,8 +102,9 @@ Software
 Software only needs the APB registers for monitoring. Base levels,
 sharpness and the candidates' deltas travel with each superblock's mode
 info, so the search runs without any register write. HOLD stops the unit
-between superblocks, for example to drain it before a change of stream, and
-STATUS.HELD shows when it has stopped.
+between superblocks, for example to drain it before a change of stream.
+STATUS.HELD shows when filtering has stopped, and the last results may then
+still wait in the result FIFO for the sink.
 
 Hand-off views
 --------------

@@ -219,23 +219,26 @@ Loads and mode info are paired by their tags. When a load and a mode info are
 both complete, the sequencer compares the load's ``rs_tag`` with the header's
 tag. If they differ, the older one is discarded and TAG is set in ERRORS. The
 mode info is the older one when (load tag - header tag) mod 65536 is 1 to
-32767, and the load is the older one otherwise. A discarded mode info releases
-its buffer, and the next complete mode info is compared. A discarded load is
-overwritten by the next load. No result is sent for a discarded superblock.
-After a core reset, or a first beat in the wrong place, the two streams
-therefore find each other again at the first superblock that both still
-carry. For example, a core reset that hits while superblock n is filtered and
-the mode info of n + 1 is held loses n and n + 1. The results continue with
-the first superblock whose first beats reach both receivers after the reset,
-n + 2 if the sender had not yet passed a first beat of n + 2 on either
-stream, or a later one. Beats of the next superblock that the receivers had
-already taken when the reset came are lost with it.
+32767, and the load is the older one otherwise. Each superblock's tag must be
+1 to 32767 ahead (mod 65536) of the one before it. A discarded mode info
+releases its buffer, and the next complete mode info is compared. A discarded
+load is overwritten by the next load. No result is sent for a discarded
+superblock. After a core reset, or a first beat in the wrong place, the two
+streams therefore find each other again at the first superblock that both
+still carry. For example, a core reset that hits while superblock n is
+filtered and the mode info of n + 1 is held loses n and n + 1. The results
+continue with the first superblock whose first beats reach both receivers
+after the reset, n + 2 if the sender had not yet passed a first beat of n + 2
+on either stream, or a later one. Beats of the next superblock that the
+receivers had already taken when the reset came are lost with it.
 
-The receiver's skid FIFO holds four beats behind its capture register, so up
-to five beats of the next superblock can be taken while the current one is
-filtered, and they wait there. The result FIFO holds two results (four
-beats) behind its output register. HOLD stops the next load from starting,
-but the beats already in the skid FIFO stay there until HOLD is released.
+The receiver's skid FIFO holds four beats, so up to four beats of the next
+superblock can be taken while the current one is filtered, and they wait
+there. The mode-info receiver has the same four-beat skid FIFO, so up to four
+beats of a third mode info are taken while both buffers are held. The result
+FIFO holds two results (four beats) behind its output register. HOLD stops
+the next load from starting, but the beats already in the skid FIFO stay
+there until HOLD is released.
 
 A load beat counts as the superblock's first beat when it is written to the
 lanes, not when it enters the skid FIFO. The testbench's figure for a
@@ -256,11 +259,13 @@ address   name          access  reset  content
 0x004     CTRL          RW      0      0 HOLD: no new superblock load starts;
                                        1 CLEAR_ERRORS: ERRORS bits are held at 0 while it is 1
 0x008     STATUS        RO      0      0 BUSY: a superblock is between its first beat written
-                                       to the lanes and its result entering the FIFO; 1 HELD:
-                                       HOLD is 1 and no superblock is in progress
+                                       to the lanes and its result entering the FIFO;
+                                       1 HELD: HOLD is 1 and BUSY is 0 (results may still
+                                       wait in the result FIFO)
 0x00C     ERRORS        RO      0      0 RS_FIRST: ``rs_first`` in the wrong place;
                                        1 MI_FIRST: ``mi_first`` in the wrong place;
-                                       2 TAG: a load or a mode info discarded (sticky)
+                                       2 TAG: a load or a mode info discarded.
+                                       Each bit is sticky until CLEAR_ERRORS or a core reset.
 0x010     SB_LOADED     RO      0      15:0 superblocks whose load completed, modulo 65536
 0x014     SB_DONE       RO      0      15:0 results sent on the result stream, modulo 65536
 ========  ============  ======  =====  =========================================================
@@ -271,7 +276,9 @@ is 0 outside a read access phase.
 
 STATUS, ERRORS, SB_LOADED and SB_DONE are kept in the core domain and reach the
 APB domain through synchronizers, so a read shows their value from three to
-five APB cycles earlier. The two counters are Gray-coded across the crossing,
+five APB cycles before the rising edge of ``apb_pclk`` that completes the read.
+The two counters are Gray-coded across the crossing. A core reset makes them
+read 0 through a flag that crosses with them before their codes are cleared,
 so a read always returns a value that the counter held. CTRL reaches the core
 domain through synchronizers within four core cycles after the access.
 
@@ -310,21 +317,24 @@ passed them.
 
 While the synchronized APB reset is asserted, ``apb_pready`` is 0, so an
 access that starts then waits and completes after the release with the values
-after reset. An APB reset alone clears CTRL, which releases HOLD and
-CLEAR_ERRORS. The core domain and the streams carry on.
+after reset. Such a write is performed when it completes. An APB reset alone
+clears CTRL, which releases HOLD and CLEAR_ERRORS. The core domain and the
+streams carry on.
 
 Test mode
 ---------
 
 ``test_mode`` = 1 bypasses both reset synchronizers, so ``rst_n`` and
-``apb_presetn`` reach the flip-flops and the handshake gates directly. The lanes register their
-reset once, so they enter and leave reset one ``clk`` cycle after the top.
-Winner selection therefore stays in reset for one more cycle than the rest
-of the top, until the lanes are in reset too, so a core reset held for a
-single rising edge of ``clk`` also kills every superblock in flight and no
-result of one appears. ``scan_en`` = 1 shifts every
-chain by one flip-flop a rising clock edge and opens every clock gate. Chain k
-runs from ``scan_in[k]`` to ``scan_out[k]``:
+``apb_presetn`` reach the flip-flops directly. ``rs_ready``, ``mi_ready`` and
+``res_valid`` then fall at the first rising edge of ``clk`` with ``rst_n`` low,
+and a beat transferred at that edge is lost with the reset. ``apb_pready``
+follows ``apb_presetn`` at once. The lanes register their reset once, so
+they enter and leave reset one ``clk`` cycle after the top. Winner selection
+therefore stays in reset for one more cycle than the rest of the top, until
+the lanes are in reset too, so a core reset held for a single rising edge of
+``clk`` also kills every superblock in flight and no result of one appears.
+``scan_en`` = 1 shifts every chain by one flip-flop a rising clock edge and
+opens every clock gate. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``:
 
 =========================  ==========================================================
 chains                     flip-flops

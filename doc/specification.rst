@@ -191,10 +191,12 @@ of the blocks below, after the candidate's filtering, against the source:
 
 * the superblock's own blocks in valid 4x4 rows and columns (a chroma block
   (i, j) counts when unit (2i, 2j) is valid);
-* the left margin blocks of valid rows, unless the left picture border flag is
-  1, as they stand after the vertical pass;
-* the above margin blocks of valid columns, unless the top picture border flag
-  is 1, as they stand after the horizontal pass.
+* the left margin blocks of valid rows (chroma block i when unit row 2i is
+  valid), unless the left picture border flag is 1, as they stand after the
+  vertical pass;
+* the above margin blocks of valid columns (chroma block i when unit column 2i
+  is valid), unless the top picture border flag is 1, as they stand after the
+  horizontal pass.
 
 Left margin samples change only at the superblock's left edge, and above
 margin samples only at its top edge. A full superblock counts 5,120 luma
@@ -345,9 +347,11 @@ at the FF corner.
 
 The crossings between the two clocks are single-bit level signals through
 two-flop synchronizers: the CTRL bits into the core domain, and the STATUS
-and ERRORS flags and the Gray-coded counters into the APB domain. Each
-crossing is bounded by a maximum delay of one core period, which keeps the
-bits of a Gray count within one destination cycle of each other.
+and ERRORS flags, the Gray-coded counters and a zeroing flag into the APB
+domain. Each crossing is bounded by a maximum delay of one core period, so the
+bits arrive within one core cycle of each other. A core reset raises the
+zeroing flag, which makes the counters read 0, clears their codes at least
+three core cycles later, and lowers the flag four cycles after that.
 
 Both resets are synchronized in both directions, so the whole design is
 synchronous: a reset takes effect at the third clock edge after its pin
@@ -487,9 +491,12 @@ sign-off crossings check then asked for the select of the synchronizer's
 test bypass to be kept as gates of its own. One more change followed a
 failing bench run (design review R18, commit be80ad0): winner selection is
 held in reset until the lanes are, so a one-edge core reset in test mode
-lets no result of a killed superblock out. The lane's RTL is unchanged since
-the first freeze. Commit be80ad0 is the freeze point now, and a later RTL
-change needs a reason from a report, a review or a failing test.
+lets no result of a killed superblock out. The last change is in the APB
+block alone (commit e9434ff): a core reset clears the counters' Gray copies
+only behind a flag that crosses with them and reads them as 0. The lane's
+RTL is unchanged since the first freeze. Commit e9434ff is the freeze point
+now, and a later RTL change needs a reason from a report, a review or a
+failing test.
 
 Power grid
 ----------
