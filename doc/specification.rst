@@ -320,14 +320,23 @@ are kept flat for timing. The RTL works at 8 lanes as well (the top's own
 simulation ran at both counts), but the floorplan below is for six. The
 eight-lane derivative has its own, in `Eight-lane derivative`_.
 
-For the six-lane top the project's targets script holds the requirements'
-total of about 172,000 cells: it passes when the lane count built is nearer
-that total than the other accepted count. The synthesis of the frozen RTL
-gives 29,176 cells a lane and 16,713 at the top, 191,769 cells with six lanes
-against 250,121 with eight. The ``cells`` figure in each level's limits is a
-different bar: a ceiling on that level's synthesis at twice its estimate
-(52,000 for the lane and 32,000 for the six-lane top), because synthesis
-settings alone move the count by half.
+The requirements plan about 172,000 placed cells for the six-lane top. The
+targets script counts the logic cells in the routed databases (taps, fill,
+decaps and tie cells left out), six lanes and the top, and passes within 10%
+of the plan either way, because "about" has to allow the spread of cell
+counts that synthesis and repair give between runs of one design. The layout
+of the current RTL (runs record 14) has 33,734 cells a lane and 29,525 at the
+top, 231,929 in all, 34.8% over the plan, so this target is missed and
+listed as open. Layout adds about 4,560 cells to a lane's synthesis and
+nearly doubles the top's, mostly in buffers, hold buffers and the clock tree.
+A second item of the script keeps the choice of six lanes: it passes when
+the lane count built brings the synthesized total nearer 172,000 than the
+other accepted count. The current RTL synthesizes to 29,176 cells a lane and
+16,755 at the top, 191,811 with six lanes against 250,163 with eight. The
+``cells`` figure in each level's limits is a different bar: a ceiling on
+that level's synthesis at twice its estimate (52,000 for the lane and 32,000
+for the six-lane top), because synthesis settings alone move the count by
+half.
 
 Clocks, resets and modes
 ------------------------
@@ -620,14 +629,15 @@ its design file, and its cases include superblocks in which candidates 6 and
 Size
 ~~~~
 
-The top synthesizes to 18,912 cells with its two mode-info macros (the
-derivative's first layout). Its limits set the ceiling at 38,000 cells, twice
-the estimate of about 19,000 for the six-lane top with winner selection,
-levels and broadcast for two more lanes. Eight lanes of about 29,200 cells
-bring the derivative to about 252,000 cells and 66 SRAM macros (eight in each
-lane and two at the top). That is its planned size, set by its lane count,
-and the targets script checks it against 252,000 the same way it checks the
-six-lane top against 172,000.
+The top synthesizes to 18,946 cells with its two mode-info macros. Its
+limits set the ceiling at 38,000 cells, twice the estimate of about 19,000
+for the six-lane top with winner selection, levels and broadcast for two
+more lanes. Eight lanes of about 29,200 cells bring the derivative to about
+252,000 cells and 66 SRAM macros (eight in each lane and two at the top).
+That is its planned size, and the targets script holds the placed design to
+it within 10%, as it does the six-lane top. The layout of runs record 14 has
+eight lanes of 33,734 placed cells and 36,739 at the top, 306,611 in all,
+21.7% over the plan, so this target is missed too and listed as open.
 
 Outline
 ~~~~~~~

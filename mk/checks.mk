@@ -103,7 +103,8 @@ targets:
 	python3 scripts/check_targets.py --lane $(TARGETS_DIR)/lane.txt --top $(TARGETS_DIR)/top.txt \
 	  --lane-report $(TARGETS_LANE_REPORT) --top-report $(TARGETS_TOP_REPORT) $(TARGETS_CONFIGURATION)
 
-# Lane figures with 40% SLVT cells must fail the SLVT item.
+# Each altered copy of the figures must fail on its item, and figures whose
+# placed total is exactly the plan must pass the planned size.
 targets-negative:
 	$(call target_figures,$(TARGETS_LANE_DB),$(TARGETS_DIR)/lane.txt)
 	$(call target_figures,$(TARGETS_TOP_DB),$(TARGETS_DIR)/top.txt)
@@ -123,8 +124,19 @@ targets-negative:
 	  json.dump(report, open(sys.argv[2], "w"))' $(TARGETS_LANE_REPORT) $(TARGETS_DIR)/lane_small.json
 	python3 scripts/check_targets.py --lane $(TARGETS_DIR)/lane.txt --top $(TARGETS_DIR)/top.txt \
 	  --lane-report $(TARGETS_DIR)/lane_small.json --top-report $(TARGETS_TOP_REPORT) $(TARGETS_CONFIGURATION) > $(TARGETS_DIR)/negative_size.log || true
-	grep -q '^FAIL  planned_size' $(TARGETS_DIR)/negative_size.log
-	@echo "targets-negative: the planned-size item failed on lanes of 20,000 cells, where eight lanes are nearer, as it must"
+	grep -q '^FAIL  lane_count: 6 lanes of 20,000 ' $(TARGETS_DIR)/negative_size.log
+	@echo "targets-negative: the lane-count item failed on lanes of 20,000 synthesized cells, where eight lanes are nearer, as it must"
+	awk '$$1 == "logic_cells" { $$2 = 60000 } { print }' $(TARGETS_DIR)/lane.txt > $(TARGETS_DIR)/lane_large.txt
+	python3 scripts/check_targets.py --lane $(TARGETS_DIR)/lane_large.txt --top $(TARGETS_DIR)/top.txt \
+	  --lane-report $(TARGETS_LANE_REPORT) --top-report $(TARGETS_TOP_REPORT) $(TARGETS_CONFIGURATION) > $(TARGETS_DIR)/negative_large.log || true
+	grep -q '^FAIL  planned_size: 6 lanes of 60,000 ' $(TARGETS_DIR)/negative_large.log
+	@echo "targets-negative: the planned-size item failed on lanes of 60,000 placed cells, as it must"
+	awk '$$1 == "logic_cells" { $$2 = 25000 } { print }' $(TARGETS_DIR)/lane.txt > $(TARGETS_DIR)/lane_planned.txt
+	awk '$$1 == "logic_cells" { $$2 = 22000 } { print }' $(TARGETS_DIR)/top.txt > $(TARGETS_DIR)/top_planned.txt
+	python3 scripts/check_targets.py --lane $(TARGETS_DIR)/lane_planned.txt --top $(TARGETS_DIR)/top_planned.txt \
+	  --lane-report $(TARGETS_LANE_REPORT) --top-report $(TARGETS_TOP_REPORT) $(TARGETS_CONFIGURATION) > $(TARGETS_DIR)/planned.log || true
+	grep -q '^PASS  planned_size: .* give 172,000, ' $(TARGETS_DIR)/planned.log
+	@echo "targets-negative: the planned-size item passed on 6 x 25,000 + 22,000 = 172,000 placed cells, as it must"
 
 # Flat timing at SS and FF on both levels' sign-off netlists and parasitics
 FLAT_DIR := $(CHECKS_DIR)/flat
@@ -245,7 +257,7 @@ TARGETS8_DIR := $(TOP8_CHECKS_DIR)/targets
 TARGETS8_TOP_DB ?= $(TOP8_DIR)/route.odb
 TARGETS8_TOP_REPORT ?= $(TOP8_SIGNOFF_DIR)/report.json
 TARGETS8_LANE_REPORT = $(TOP8_LANE_SIGNOFF_DIR)/report.json
-targets8_check = python3 scripts/check_targets.py --lane $(TARGETS8_DIR)/lane.txt --top $(1) \
+targets8_check = python3 scripts/check_targets.py --lane $(or $(3),$(TARGETS8_DIR)/lane.txt) --top $(1) \
   --lane-report $(TARGETS8_LANE_REPORT) --top-report $(TARGETS8_TOP_REPORT) --settings $(2) --limits $(TOP8_LIMITS)
 
 define targets8_figures
@@ -257,9 +269,11 @@ targets-top8:
 	$(targets8_figures)
 	$(call targets8_check,$(TARGETS8_DIR)/top.txt,$(TOP8_SETTINGS))
 
-# Each altered copy of the top's figures must fail on its item, which must
-# pass on the figures as they are. The six-lane top's settings must fail the
-# eight-lane figures too, as the lane array comes from the settings.
+# Each altered copy of the figures must fail on its item. The aspect and
+# channel items must pass on the figures as they are, and the planned size on
+# figures whose placed total is exactly the plan. The six-lane top's settings
+# must fail the eight-lane figures too, as the lane array comes from the
+# settings.
 targets-top8-negative:
 	$(targets8_figures)
 	$(call targets8_check,$(TARGETS8_DIR)/top.txt,$(TOP8_SETTINGS)) > $(TARGETS8_DIR)/unaltered.log || true
@@ -281,6 +295,15 @@ targets-top8-negative:
 	$(call targets8_check,$(TARGETS8_DIR)/top.txt,flow/top/settings.tcl) > $(TARGETS8_DIR)/negative_settings.log || true
 	grep -q '^FAIL  top/channels' $(TARGETS8_DIR)/negative_settings.log
 	@echo "targets-top8-negative: the channel item failed on the six-lane settings, as it must"
+	awk '$$1 == "logic_cells" { $$2 = 60000 } { print }' $(TARGETS8_DIR)/lane.txt > $(TARGETS8_DIR)/lane_large.txt
+	$(call targets8_check,$(TARGETS8_DIR)/top.txt,$(TOP8_SETTINGS),$(TARGETS8_DIR)/lane_large.txt) > $(TARGETS8_DIR)/negative_large.log || true
+	grep -q '^FAIL  planned_size: 8 lanes of 60,000 ' $(TARGETS8_DIR)/negative_large.log
+	@echo "targets-top8-negative: the planned-size item failed on lanes of 60,000 placed cells, as it must"
+	awk '$$1 == "logic_cells" { $$2 = 29000 } { print }' $(TARGETS8_DIR)/lane.txt > $(TARGETS8_DIR)/lane_planned.txt
+	awk '$$1 == "logic_cells" { $$2 = 20000 } { print }' $(TARGETS8_DIR)/top.txt > $(TARGETS8_DIR)/top_planned.txt
+	$(call targets8_check,$(TARGETS8_DIR)/top_planned.txt,$(TOP8_SETTINGS),$(TARGETS8_DIR)/lane_planned.txt) > $(TARGETS8_DIR)/planned.log || true
+	grep -q '^PASS  planned_size: .* give 252,000, ' $(TARGETS8_DIR)/planned.log
+	@echo "targets-top8-negative: the planned-size item passed on 8 x 29,000 + 20,000 = 252,000 placed cells, as it must"
 
 # Floorplan and scan check of the placed top
 FLOORPLAN8_DIR := $(TOP8_CHECKS_DIR)/floorplan

@@ -25,11 +25,11 @@ CHANNEL_MAX_UM = 12.0
 LANE_SIGNAL_LAYER = 6
 POWER_ONLY_LAYERS = ("M8", "M9")
 IR_TOTAL_MAX_PCT = 3.0
-# Planned cells by lane count. The requirements plan about 172,000 cells with
-# six lanes, and the eight-lane derivative about 252,000 (eight lanes of about
-# 29,200 and a top of about 19,000). The count that synthesis gives must be
-# nearer the plan of the lanes built than that of the other count.
+# Planned cells by lane count, lanes included
 PLANNED_CELLS = {6: 172000, 8: 252000}
+# The plan gives its sizes as "about". A tenth either way covers the spread of
+# cell counts that synthesis and repair give between runs of one design.
+PLANNED_CELLS_TOLERANCE = 0.10
 
 
 class Judge:
@@ -189,9 +189,12 @@ def main():
         print(f"targets: {judge.failures} failed")
         return 1
 
+    placed = {}
     for level, path in (("lane", arguments.lane), ("top", arguments.top)):
         try:
-            check_level(judge, level, read_figures(path), configuration)
+            figures = read_figures(path)
+            placed[level] = figures["logic_cells"]
+            check_level(judge, level, figures, configuration)
         except (OSError, ValueError) as error:
             judge.item(f"{level}/figures", False, str(error))
 
@@ -208,22 +211,37 @@ def main():
     except (OSError, ValueError, json.JSONDecodeError) as error:
         judge.item("ir", False, str(error))
 
+    # Placed cells of the lanes and the top against the plan
+    lanes_built = configuration.lanes
+    planned = PLANNED_CELLS.get(lanes_built)
+    if planned is None:
+        judge.item("planned_size", False, f"no planned size for {lanes_built} lanes")
+    elif "lane" not in placed or "top" not in placed:
+        judge.item("planned_size", False, "no placed cell count of both levels")
+    else:
+        total = lanes_built * placed["lane"] + placed["top"]
+        error = total / planned - 1
+        judge.item("planned_size", abs(error) <= PLANNED_CELLS_TOLERANCE,
+                   f"{lanes_built} lanes of {placed['lane']:,.0f} and a top of {placed['top']:,.0f} placed logic cells "
+                   f"give {total:,.0f}, {error:+.1%} on the planned {planned:,} "
+                   f"(within {PLANNED_CELLS_TOLERANCE:.0%}, so {planned * (1 - PLANNED_CELLS_TOLERANCE):,.0f} "
+                   f"to {planned * (1 + PLANNED_CELLS_TOLERANCE):,.0f})")
+
+    # Synthesized lane count against the plans of both counts
     try:
-        lanes_built = configuration.lanes
-        if lanes_built not in PLANNED_CELLS:
+        if planned is None:
             raise ValueError(f"no planned size for {lanes_built} lanes")
-        planned = PLANNED_CELLS[lanes_built]
         (lanes_other,) = [count for count in PLANNED_CELLS if count != lanes_built]
         lane_cells = synth_cells(arguments.lane_report)
         top_cells = synth_cells(arguments.top_report)
         built = lanes_built * lane_cells + top_cells
         other = lanes_other * lane_cells + top_cells
-        judge.item("planned_size", abs(built - planned) < abs(other - planned),
-                   f"{lanes_built} lanes of {lane_cells:,.0f} and a top of {top_cells:,.0f} give {built:,.0f} cells "
-                   f"({built / planned - 1:+.1%} on the planned {planned:,}), "
+        judge.item("lane_count", abs(built - planned) < abs(other - planned),
+                   f"{lanes_built} lanes of {lane_cells:,.0f} and a top of {top_cells:,.0f} synthesized cells "
+                   f"give {built:,.0f} ({built / planned - 1:+.1%} on the planned {planned:,}), "
                    f"{lanes_other} lanes would give {other:,.0f} ({other / planned - 1:+.1%})")
     except (OSError, ValueError, json.JSONDecodeError) as error:
-        judge.item("planned_size", False, str(error))
+        judge.item("lane_count", False, str(error))
 
     print(f"targets: {judge.failures} failed")
     return 1 if judge.failures else 0
