@@ -32,10 +32,10 @@ lfs_lane_eco,wire_length_um,299534
 lfs_top,bench_sb_cycles,2281
 lfs_top,bench_sb_interval_cycles,2281
 lfs_top,bench_superblocks_per_second,438404
-lfs_top,cell_area_um2,4617.24
+lfs_top,cell_area_um2,4319.03
 lfs_top,core_area_um2,19211.8
 lfs_top,die_area_um2,173604
-lfs_top,excepted_endpoints,916
+lfs_top,excepted_endpoints,928
 lfs_top,exceptions,11
 lfs_top,hold_slack_ns,0.012934
 lfs_top,max_delays_ns,11
@@ -48,10 +48,10 @@ lfs_top,wire_length_um,478991
 lfs_top8,bench_sb_cycles,2285
 lfs_top8,bench_sb_interval_cycles,2285
 lfs_top8,bench_superblocks_per_second,437637
-lfs_top8,cell_area_um2,5044.56
+lfs_top8,cell_area_um2,5138.85
 lfs_top8,core_area_um2,104036
 lfs_top8,die_area_um2,310838
-lfs_top8,excepted_endpoints,926
+lfs_top8,excepted_endpoints,938
 lfs_top8,exceptions,11
 lfs_top8,hold_slack_ns,0.010347
 lfs_top8,max_delays_ns,11
@@ -64,10 +64,10 @@ lfs_top8,wire_length_um,871732
 lfs_top_eco,bench_sb_cycles,2281
 lfs_top_eco,bench_sb_interval_cycles,2281
 lfs_top_eco,bench_superblocks_per_second,438404
-lfs_top_eco,cell_area_um2,4617.24
+lfs_top_eco,cell_area_um2,4319.03
 lfs_top_eco,core_area_um2,19211.8
 lfs_top_eco,die_area_um2,173604
-lfs_top_eco,excepted_endpoints,916
+lfs_top_eco,excepted_endpoints,928
 lfs_top_eco,exceptions,11
 lfs_top_eco,hold_slack_ns,0.012993
 lfs_top_eco,max_delays_ns,11
