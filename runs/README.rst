@@ -54,6 +54,14 @@ run   what                                 stage reached   WNS (ps)   TNS      h
 13    make signoff --release, lfs_top8     sign-off        +4.7       0        +10.3 FF   0         0      PASS, 30 checks
 13    make signoff --release, top          sign-off        +20.9      0        +12.9 FF   0         0      PASS, 30 checks
 13    make signoff --release, top ECO      sign-off        +18.3      0        +13.0 FF   0         0      PASS, 31 checks
+14    lane and ECO --release, first        sign-off        +41.3      0        +8.8 FF    0         0      gatesim FAIL
+14    lane --release                       sign-off        +41.3      0        +8.8 FF    0         0      PASS, 29 checks
+14    lane ECO --release                   sign-off        +35.6      0        +9.3 FF    0         0      PASS, 30 checks
+14    top, APB change, --release, first    sign-off        +18.7      0        +13.8 FF   0         0      record FAIL
+14    top ECO, --release, first            sign-off        +17.3      0        +13.9 FF   0         0      record FAIL
+14    top --release                        sign-off        +18.7      0        +13.8 FF   0         0      PASS, 30 checks
+14    top ECO --release                    sign-off        +17.3      0        +13.9 FF   0         0      PASS, 31 checks
+14    lfs_top8 --release                   sign-off        +9.2       0        +2.3 SS    0         0      PASS, 30 checks
 ====  ===================================  ==============  =========  =======  =========  ========  =====  ===============
 
 Records: `first synthesis <01-first-synthesis.rst>`_, `first bench runs
@@ -64,4 +72,5 @@ Records: `first synthesis <01-first-synthesis.rst>`_, `first bench runs
 hand-off <10-kit-update-eco-and-hand-off.rst>`_, `release 1.0: the clean-checkout sign-off run
 <11-release.rst>`_, `the eight-lane derivative: first layout and sign-off <12-derivative.rst>`_,
 `release 1.1: the clean-checkout sign-off of all five configurations
-<13-release-1-1.rst>`_.
+<13-release-1-1.rst>`_, `release 1.2: the counters' crossing at a core reset
+<14-counter-crossing.rst>`_.
