@@ -59,6 +59,7 @@ run   what                                 stage reached   WNS (ps)   TNS      h
 14    lane ECO --release                   sign-off        +35.6      0        +9.3 FF    0         0      PASS, 30 checks
 14    top, APB change, --release, first    sign-off        +18.7      0        +13.8 FF   0         0      record FAIL
 14    top ECO, --release, first            sign-off        +17.3      0        +13.9 FF   0         0      record FAIL
+14    three tops, two checks, --record     sign-off, part  n/a        n/a      n/a        n/a       n/a    6 figures each
 14    top --release                        sign-off        +18.7      0        +13.8 FF   0         0      PASS, 30 checks
 14    top ECO --release                    sign-off        +17.3      0        +13.9 FF   0         0      PASS, 31 checks
 14    lfs_top8 --release                   sign-off        +9.2       0        +2.3 SS    0         0      PASS, 30 checks
