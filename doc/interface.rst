@@ -225,7 +225,8 @@ releases its buffer, and the next complete mode info is compared. A discarded
 load is overwritten by the next load. No result is sent for a discarded
 superblock. After a core reset, or a first beat in the wrong place, the two
 streams therefore find each other again at the first superblock that both
-still carry. For example, a core reset that hits while superblock n is
+still carry, if its tag is 1 to 32767 ahead (mod 65536) of every load and
+mode info still held. For example, a core reset that hits while superblock n is
 filtered and the mode info of n + 1 is held loses n and n + 1. The results
 continue with the first superblock whose first beats reach both receivers
 after the reset, n + 2 if the sender had not yet passed a first beat of n + 2
