@@ -64,7 +64,11 @@ set ::env(SDC_FREE_SCAN_ENABLE) 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+set hold_args [list -hold_margin $hold_margin -setup_margin $hold_setup_margin]
+if {$hold_missed_only} {
+  lappend hold_args -hold_missed_only
+}
+repair_timing -hold {*}$hold_args
 
 detailed_placement
 optimize_mirroring

@@ -49,4 +49,11 @@ set cts_max_slew 60
 set ram_clock_lead 50
 
 # repair
+# Hold repair after the tree pads only the ends that miss the hold margin, and takes no end's
+# setup slack under hold_setup_margin. The stream inputs' budgets and their hold both count
+# from the registers' mean clock arrival. Without these two settings, hold repair on the
+# placement's estimates gave their capture registers four hold buffers where two or three
+# served, and left them 20 to 40 ps of hold at FF and under 20 ps of setup at SS once routed.
 set hold_margin 5
+set hold_setup_margin 40
+set hold_missed_only 1

@@ -22,3 +22,10 @@ set spine_height fill
 set mi_pin_channels {middle}
 set apb_pin_channel middle
 set test_pin_channels {first last}
+
+# repair
+# The derivative keeps hold repair as it was: with the six-lane top's settings its routed
+# stream inputs gained 2 ps of setup at SS but lost 1 ps of hold at FF, where its margin
+# is already the thinnest of any level.
+set hold_setup_margin 0
+set hold_missed_only 0
