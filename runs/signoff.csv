@@ -32,19 +32,19 @@ lfs_lane_eco,wire_length_um,299534
 lfs_top,bench_sb_cycles,2281
 lfs_top,bench_sb_interval_cycles,2281
 lfs_top,bench_superblocks_per_second,438404
-lfs_top,cell_area_um2,4319.03
+lfs_top,cell_area_um2,4305.33
 lfs_top,core_area_um2,19211.8
 lfs_top,die_area_um2,173604
 lfs_top,excepted_endpoints,928
 lfs_top,exceptions,11
-lfs_top,hold_slack_ns,0.012934
+lfs_top,hold_slack_ns,0.01167
 lfs_top,max_delays_ns,11
 lfs_top,period_ns,1
-lfs_top,power_mw,339.013
-lfs_top,setup_slack_ns,0.020862
+lfs_top,power_mw,338.663
+lfs_top,setup_slack_ns,0.0375
 lfs_top,synth_cells,16705
 lfs_top,timed_endpoints,30668
-lfs_top,wire_length_um,478991
+lfs_top,wire_length_um,468845
 lfs_top8,bench_sb_cycles,2285
 lfs_top8,bench_sb_interval_cycles,2285
 lfs_top8,bench_superblocks_per_second,437637
@@ -64,16 +64,16 @@ lfs_top8,wire_length_um,871732
 lfs_top_eco,bench_sb_cycles,2281
 lfs_top_eco,bench_sb_interval_cycles,2281
 lfs_top_eco,bench_superblocks_per_second,438404
-lfs_top_eco,cell_area_um2,4319.03
+lfs_top_eco,cell_area_um2,4305.33
 lfs_top_eco,core_area_um2,19211.8
 lfs_top_eco,die_area_um2,173604
 lfs_top_eco,excepted_endpoints,928
 lfs_top_eco,exceptions,11
-lfs_top_eco,hold_slack_ns,0.012993
+lfs_top_eco,hold_slack_ns,0.010931
 lfs_top_eco,max_delays_ns,11
 lfs_top_eco,period_ns,1
-lfs_top_eco,power_mw,339.783
-lfs_top_eco,setup_slack_ns,0.018327
+lfs_top_eco,power_mw,339.432
+lfs_top_eco,setup_slack_ns,0.036311
 lfs_top_eco,synth_cells,16705
 lfs_top_eco,timed_endpoints,30668
-lfs_top_eco,wire_length_um,478991
+lfs_top_eco,wire_length_um,468845
