@@ -325,8 +325,8 @@ targets script counts the logic cells in the routed databases (taps, fill,
 decaps and tie cells left out), six lanes and the top, and passes within 10%
 of the plan either way, because "about" has to allow the spread of cell
 counts that synthesis and repair give between runs of one design. The layout
-of the current RTL (runs record 14) has 33,734 cells a lane and 29,525 at the
-top, 231,929 in all, 34.8% over the plan, so this target is missed and
+of the current RTL (runs record 15) has 33,734 cells a lane and 29,377 at the
+top, 231,781 in all, 34.8% over the plan, so this target is missed and
 listed as open. Layout adds about 4,560 cells to a lane's synthesis and
 nearly doubles the top's, mostly in buffers, hold buffers and the clock tree.
 A second item of the script keeps the choice of six lanes: it passes when

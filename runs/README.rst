@@ -63,6 +63,19 @@ run   what                                 stage reached   WNS (ps)   TNS      h
 14    top --release                        sign-off        +18.7      0        +13.8 FF   0         0      PASS, 30 checks
 14    top ECO --release                    sign-off        +17.3      0        +13.9 FF   0         0      PASS, 31 checks
 14    lfs_top8 --release                   sign-off        +9.2       0        +2.3 SS    0         0      PASS, 30 checks
+15    top, release 1.2's layout (session)  route           +14.5      0        +14.0 FF   n/a       n/a    29,533 cells
+15    top, hold repair guarded (session)   route           +34.4      0        +12.8 FF   n/a       n/a    29,385 cells
+15    lane --release                       sign-off        +41.3      0        +8.8 FF    0         0      PASS, 29 checks
+15    lane ECO --release                   sign-off        +35.6      0        +9.3 FF    0         0      PASS, 30 checks
+15    top --release, first                 sign-off        +37.5      0        +11.7 FF   0         0      record FAIL
+15    top ECO --release, first             sign-off        +36.3      0        +10.9 FF   0         0      record FAIL
+15    top, tree hold margin 8, slack only  sign-off, part  +36.1      0        +9.5 FF    n/a       n/a    29,684 cells
+15    top, port hold 4 ps, slack only      sign-off, part  +38.8      0        +8.8 FF    n/a       n/a    29,573 cells
+15    top, pad all ends, slack only        sign-off, part  +35.2      0        +9.4 FF    n/a       n/a    29,571 cells
+15    top, port hold 14 ps, slack only     sign-off, part  +21.9      0        +12.9 FF   n/a       n/a    29,769 cells
+15    two tops, four checks, --record      sign-off, part  +37.5      0        +11.7 FF   0         n/a    8 figures each
+15    top --release                        sign-off        +37.5      0        +11.7 FF   0         0      PASS, 30 checks
+15    top ECO --release                    sign-off        +36.3      0        +10.9 FF   0         0      PASS, 31 checks
 ====  ===================================  ==============  =========  =======  =========  ========  =====  ===============
 
 Records: `first synthesis <01-first-synthesis.rst>`_, `first bench runs
@@ -74,4 +87,5 @@ hand-off <10-kit-update-eco-and-hand-off.rst>`_, `release 1.0: the clean-checkou
 <11-release.rst>`_, `the eight-lane derivative: first layout and sign-off <12-derivative.rst>`_,
 `release 1.1: the clean-checkout sign-off of all five configurations
 <13-release-1-1.rst>`_, `release 1.2: the counters' crossing at a core reset
-<14-counter-crossing.rst>`_.
+<14-counter-crossing.rst>`_, `release 1.3: setup on the stream inputs of the
+six-lane top <15-stream-input-setup.rst>`_.
