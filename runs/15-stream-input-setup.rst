@@ -129,7 +129,20 @@ was signed off again with ``--release`` on that commit (16:17:52 to
    SIGNOFF PASS lfs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    SIGNOFF PASS lfs_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-Every figure of the second runs equals the first's. Release 1.3 is commit
+The second ``lfs_top`` run's slack items in the functional mode (excerpt of
+its report):
+
+.. code-block:: text
+
+   setup/func/SS   0.0375 ns (at least 0), rs_data[151] to u_rx.u_skid.captured[151]$_DFF_P_/D
+   hold/func/SS    0.040661 ns (at least 0), u_mi.delta_header[0][64]$_DFFE_PP_/QN to u_seq.frame_delta[67]$_DFFE_PP_/SI
+   setup/func/FF   0.17828 ns (at least 0), rs_data[225] to u_rx.u_skid.captured[225]$_DFF_P_/D
+   hold/func/FF    0.01167 ns (at least 0), rs_data[86] to u_rx.u_skid.captured[86]$_DFF_P_/D
+   min_period/func/SS  0.030752 ns (at least 0), u_lane0/clk
+
+The next setup endpoints at SS are ``rs_data[184]``, ``[297]`` and ``[69]``
+at +39.6 ps, the next hold endpoints at FF ``rs_data[234]`` and ``[213]``
+at +11.8 and +12.1 ps. Every figure of the second runs equals the first's. Release 1.3 is commit
 81674a6: its flow is that of commit 1f78e13, and the later commit holds
 only the renewed figures.
 
