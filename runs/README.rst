@@ -76,6 +76,7 @@ run   what                                 stage reached   WNS (ps)   TNS      h
 15    two tops, four checks, --record      sign-off, part  +37.5      0        +11.7 FF   0         n/a    8 figures each
 15    top --release                        sign-off        +37.5      0        +11.7 FF   0         0      PASS, 30 checks
 15    top ECO --release                    sign-off        +36.3      0        +10.9 FF   0         0      PASS, 31 checks
+16    synthesis of three levels, counts    synthesis       n/a        n/a      n/a        n/a       n/a    29,168 / 16,747 / 18,936
 ====  ===================================  ==============  =========  =======  =========  ========  =====  ===============
 
 Records: `first synthesis <01-first-synthesis.rst>`_, `first bench runs
@@ -88,4 +89,5 @@ hand-off <10-kit-update-eco-and-hand-off.rst>`_, `release 1.0: the clean-checkou
 `release 1.1: the clean-checkout sign-off of all five configurations
 <13-release-1-1.rst>`_, `release 1.2: the counters' crossing at a core reset
 <14-counter-crossing.rst>`_, `release 1.3: setup on the stream inputs of the
-six-lane top <15-stream-input-setup.rst>`_.
+six-lane top <15-stream-input-setup.rst>`_, `release 1.3's figures in the documents
+<16-document-figures.rst>`_.
