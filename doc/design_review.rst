@@ -123,9 +123,10 @@ the flow run that covers the finding. R10 is covered by the kit-update ECO.
      - The SRAM clock pins are tapped about 50 ps early, or the hold buffers
        are counted in the lane's estimate. Figures resting on these views are
        marked as estimates.
-     - hold at FF in sign-off: the lane's worst hold is +8.3 ps with no
-       delay cell on an SRAM pin, and the SRAM clocks land 38 to 69 ps early
-       (runs record 04)
+     - hold at FF in sign-off: in runs record 04 the lane's worst hold was
+       +8.3 ps with no delay cell on an SRAM pin, and the SRAM clocks landed
+       38 to 69 ps early; the README's section Targets gives the released
+       lane's hold
 
 Second review
 -------------

@@ -246,7 +246,7 @@ The block is 682.830 x 455.220 um (3:2). It holds two rows of four lanes of
 335.460 to 347.424 um (middle) and 508.020 to 519.984 um (last), on both the
 north and the south edge. Each interface keeps its side of ``lfs_top``, so
 the block again stands with its west edge toward the reconstruction stage.
-The places below are those of the derivative's first layout.
+The places below are those of the derivative's layout.
 
 =====  ====================================================  ==============================
 edge   pins                                                  place

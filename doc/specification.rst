@@ -309,34 +309,34 @@ side, so the streams meet again at the next superblock that both carry.
 Size and lane count
 -------------------
 
-The first synthesis at 1.0 ns (SS corner, scan-ready flops, every register
-kept) gave 29,245 cells a lane, 6,881 of them flip-flops, and 16,345 cells at
-the top with the lanes as black boxes. A lane is over the 22,300 cells below
-which eight lanes would bring the design nearer its planned 172,000 cells, so
-``NUM_LANES`` stays at 6: 191,815 cells in all before layout, 12% over the
-plan. The lane is bigger than its 26,000-cell estimate mainly because its two
-eight-block windows (2,560 flip-flops) and the filter pipes' line registers
-are kept flat for timing. The RTL works at 8 lanes as well (the top's own
-simulation ran at both counts), but the floorplan below is for six. The
-eight-lane derivative has its own, in `Eight-lane derivative`_.
+Synthesis at 1.0 ns (SS corner, scan-ready flops, every register kept) gives
+a lane 29,168 logic cells, 6,900 of them flip-flops, beside its eight SRAM
+macros, and the top 16,747 logic cells, 6,285 of them flip-flops, beside its
+two SRAM macros and the lanes as black boxes. A lane is over the 22,200
+cells or so below which eight lanes would bring the design nearer its
+planned 172,000 cells, so ``NUM_LANES`` stays at 6: 191,755 logic cells in
+all before layout, 11.5% over the plan, where eight lanes would give
+250,091. The lane is bigger than its 26,000-cell estimate mainly because its
+two eight-block windows (2,560 flip-flops) and the filter pipes' line
+registers are kept flat for timing. The RTL works at 8 lanes as well (the
+top's own simulation ran at both counts), but the floorplan below is for
+six. The eight-lane derivative has its own, in `Eight-lane derivative`_.
 
 The requirements plan about 172,000 placed cells for the six-lane top. The
 targets script counts the logic cells in the routed databases (taps, fill,
 decaps and tie cells left out), six lanes and the top, and passes within 10%
 of the plan either way, because "about" has to allow the spread of cell
 counts that synthesis and repair give between runs of one design. The layout
-of the current RTL (runs record 15) has 33,734 cells a lane and 29,377 at the
-top, 231,781 in all, 34.8% over the plan, so this target is missed and
-listed as open. Layout adds about 4,560 cells to a lane's synthesis and
-nearly doubles the top's, mostly in buffers, hold buffers and the clock tree.
-A second item of the script keeps the choice of six lanes: it passes when
-the lane count built brings the synthesized total nearer 172,000 than the
-other accepted count. The current RTL synthesizes to 29,176 cells a lane and
-16,755 at the top, 191,811 with six lanes against 250,163 with eight. The
-``cells`` figure in each level's limits is a different bar: a ceiling on
-that level's synthesis at twice its estimate (52,000 for the lane and 32,000
-for the six-lane top), because synthesis settings alone move the count by
-half.
+of the current RTL (runs record 15) has 33,734 cells a lane and 29,377 at
+the top, 231,781 in all, 34.8% over the plan, so this target is missed and
+listed as open. Layout adds 4,566 cells to a lane's synthesis and nearly
+doubles the top's, mostly in buffers, hold buffers and the clock tree. A
+second item of the script keeps the choice of six lanes: it passes when the
+lane count built brings the synthesized total (above) nearer 172,000 than
+the other accepted count. The ``cells`` figure in each level's limits is a
+different bar: a ceiling on that level's synthesis at twice its estimate
+(52,000 for the lane and 32,000 for the six-lane top), because synthesis
+settings alone move the count by half.
 
 Clocks, resets and modes
 ------------------------
@@ -526,10 +526,11 @@ current on it the top's drop was 4.2% on VDD and 4.5% on VSS, most of it
 spread over the whole mesh rather than at the worst point, because a 1.6 um
 M9 strap at 54 um gives each rail a sheet resistance of about 13 ohms a
 square. Five pairs a pitch gave 2.2% and 2.3%, and ten pairs (every 5.4 um,
-about 1.2 ohms a square) 1.6% and 1.7%, with the worst point at the
-mode-info macros in the middle of the spine (runs record 07). The via arrays
-between M8 and M9 are held to 6 x 6 cuts at each crossing, which keeps the
-grid's resistor count near 0.85 million a net.
+about 1.2 ohms a square), the grid built, brought the drop under 2%, with
+the worst point at the mode-info macros in the middle of the spine (runs
+record 07; the README's section Targets gives the released figures). The via
+arrays between M8 and M9 are held to 6 x 6 cuts at each crossing, which
+keeps the grid's resistor count near 0.85 million a net.
 
 Kit update
 ----------
@@ -586,13 +587,14 @@ the LVT flavour.
 On this design the ECO had nothing to change. Synthesis never offered SLVT
 or the fractional drives, and every banned AOI or OAI cell is a fractional
 drive, so neither level holds a banned instance. With M2 to M5 raised by 10%
-(the lane's wire capacitance in sign-off went from 47.0 to 50.8 pF) the lane
-keeps +35.6 ps of setup and +9.3 ps of hold at FF, and the top +18.3 ps and
-+13.0 ps.
-The plan's 5% setup margin for the kit update (50 ps) is not kept at the
-top, whose worst paths are the stream inputs with their short wires; they
-lost 2.6 ps on the raised capacitance. The ECO's layouts are those of the
-frozen design, and each level has its own sign-off configuration on the
+(the lane's wire capacitance in sign-off went from 47.0 to 50.8 pF) both
+levels keep every target, and the README's section Kit-update ECO gives
+each level's setup and hold slack before and after. Neither level keeps the
+plan's 5% setup margin for the kit update (50 ps): the lane's worst paths
+run inside the filter pipe and the error unit, and the top's are the stream
+inputs, both with short wires, so the raised capacitance costs them little
+and the margin was short before the update. The ECO's layouts are those of
+the frozen design, and each level has its own sign-off configuration on the
 raised extraction.
 
 Eight-lane derivative
@@ -629,7 +631,8 @@ its design file, and its cases include superblocks in which candidates 6 and
 Size
 ~~~~
 
-The top synthesizes to 18,946 cells with its two mode-info macros. Its
+The top synthesizes to 18,936 logic cells beside its two mode-info macros
+and the eight lanes as black boxes. Its
 limits set the ceiling at 38,000 cells, twice the estimate of about 19,000
 for the six-lane top with winner selection, levels and broadcast for two
 more lanes. Eight lanes of about 29,200 cells bring the derivative to about
@@ -676,7 +679,8 @@ Spine
 The spine is about 106,000 um2, five times the six-lane top's 20,400 um2, for a
 top only about 13% larger. The 3:2 die sets its height, not the logic. The
 top's logic is placed in it along the data flow from west to east. The
-positions below are the flop means of the derivative's first layout.
+positions below are read from the flops of the derivative's routed layout
+(runs record 16): a mean, or the range that holds 90% of a unit's flops.
 
 =================================================  ===================================================  ==================
 unit                                               place                                                x (um)
@@ -685,18 +689,18 @@ stream capture register                            12 um band at the spine's wes
                                                    stream pins, held by a fence as in the six-lane top
 broadcast register                                 behind the capture register                          about 109
 column registers                                   one register bank for each lane column               about 110, 223,
-                                                                                                        396 and 455
-sequencer, mode-info receiver and edge decision    around the mode-info macros at the centre            305 to 345
+                                                                                                        396 and 457
+sequencer, mode-info receiver and edge decision    around the mode-info macros at the centre            318 to 363
                                                                                                         (sequencer)
-winner selection                                   east of the centre, toward the result pins           360 to 465
-APB registers                                      south side of the centre, at the spine's south edge  about 338
+winner selection                                   east of the centre, toward the result pins           350 to 466
+APB registers                                      south side of the centre, at the spine's south edge  about 339
 =================================================  ===================================================  ==================
 
 The load passes the same three registers on its way to every lane: the
 broadcast register, its column's register and the lane's input register.
 Every column has the same stages, so all eight lanes write a beat in the same
 cycle, as the lockstep schedule needs. The hops are longer than the six-lane
-top's 200 um. In the first layout the fourth column's register stands about
+top's 200 um. In the layout the fourth column's register stands about
 350 um east of the broadcast register, and west of its own column
 (x = 520 to 681 um).
 
